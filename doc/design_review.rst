@@ -1,0 +1,165 @@
+..
+   ==========================================================================
+   design_review.rst    Findings of the MRU plan review
+   ==========================================================================
+
+=================
+MRU Design Review
+=================
+
+1  Plan Review
+==============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it and recomputing its budgets. Each finding
+below was shown with a failing case, and the plan was changed as stated. Bench
+runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 64 x 1 ROI, mask 100, marker 100 at x = 0 only. Each pixel reads its
+       tied neighbour before that neighbour retires, sees it unprocessed and
+       links nothing. The result is 100 and then 63 zeros instead of 100
+       everywhere.
+     - high
+     - Processed is decided by the order key from the neighbour's mask
+       field. Neighbours in flight or retired within the window are resolved
+       through the union unit's table, and an assertion checks the flag
+       against the key.
+     - directed (64 x 1 and 1 x 64 plateaus with one seed), reference model
+       on the same images
+   * - R2
+     - Raster pixels 0 and 1 both at level 40, start(40) = 1000. The second
+       pointer read misses the write still landing, so both indices go to
+       slot 1000. The levels 40, 41, 40 defeat a bypass of consecutive
+       levels only.
+     - high
+     - The loader and the scatter forward every count or pointer still
+       being written to every later read of the same bin.
+     - directed (equal-level runs and 40, 41, 40), bench assertion that the
+       sort memory holds a permutation
+   * - R3
+     - Job 1 with one pixel at 200 and 4,095 at 100, then job 2. The bins
+       still hold job 1's pointers, job 2 counts on top of them and its
+       indices wrap over slot 0. The first job after power-up counts on
+       random contents.
+     - high
+     - All 256 bins are cleared during union-find, and once after every
+       ``clk_px`` reset before a start is taken.
+     - random (back-to-back jobs), reset_px (job right after a reset),
+       netlist runs from a random start state
+   * - R4
+     - Flat 64 x 64 ROI, mask 100, marker 76. In raster order every row
+       becomes a 64-node chain and the first find of the next row walks
+       63 hops, about 47,000 cycles against 36,000.
+     - high
+     - Ties are scattered in serpentine order. The model reports hops per
+       pixel and the longest find before ``WINDOW`` is fixed.
+     - workload and flat (``FIGURE cycles``), model access statistics
+   * - R5
+     - Mask [5, 5, 5], marker [0, 0, 5] in one row. Resolving by increasing
+       level with raster ties gives [0, 5, 5] instead of [5, 5, 5].
+     - medium
+     - Resolve reads the sort memory from the last slot to the first, in the
+       RTL and in the model.
+     - directed (equal-level chains), model cross-check against iterated
+       geodesic dilation
+   * - R6
+     - START at 0 ns, ``clk_px`` takes it at 30 ns, ``rst_px_n`` at 35 ns.
+       ``clk_cfg`` never sees busy, keeps the request high, and a job starts
+       after the reset that nobody asked for.
+     - high
+     - A START is taken only on a request edge seen while both domains are
+       out of reset. A START during a ``clk_px`` reset is dropped, and an
+       aborted job never restarts. Minimum reset lengths are derived from
+       the handshakes.
+     - reset_px (reset in each cycle of the start handshake, START during
+       the reset), reset_both
+   * - R7
+     - START at 0 ns, ``clk_px`` samples the request at 5 ns, ``rst_cfg_n``
+       at 12 ns clears the ROI size, and ``clk_px`` copies a mixed size at
+       15 ns. A ``clk_px`` reset clears the snapshot while ``clk_cfg`` reads
+       it.
+     - medium
+     - The ROI size, its ``clk_px`` copy and the snapshot are flops without
+       reset, so a reset clears only the qualifiers.
+     - reset_cfg (each cycle of the start handshake), reset_px (each cycle
+       of the done handshake), reset_both, all from random start states
+   * - R8
+     - A beat is in the first pass-through stage when ``rst_px_n`` aborts a
+       job. The valid flops clear, the beat is lost and ``pt_out_valid``
+       falls mid-cycle.
+     - medium
+     - The pass-through has no reset.
+     - passthru (continuous beats through ``rst_px_n`` pulses, every beat
+       and its two-cycle latency checked)
+   * - R9
+     - Leaves filled to 8 sinks, the Liberty limit. Revision B's
+       2 x ``NUM_THREADS`` new flops must join frozen leaves, and the first
+       one breaks the fanout limit.
+     - high
+     - Leaves in the thread and bank-port areas carry at most 6 sinks, and
+       at least 2 x ``NUM_THREADS`` free slots lie within 100 um of the
+       arbiters.
+     - floorplan check script on every clock-tree database, revision B
+       sign-off run
+   * - R10
+     - About 2,800 sinks at fanout 8 need four buffer levels, and the
+       farthest bank is 2.7 mm from a north-west clock pin. Slow-corner
+       stage delays give 1.35 to 1.6 ns against a 1.2 ns target.
+     - medium
+     - ``clk_px`` enters on the west edge near mid-height, and the insertion
+       target is 1.7 ns with register skew under 150 ps.
+     - clock-tree report in the run record of the first full pass
+
+2  Open Cases
+=============
+
+Three further cases are settled in the MRU Specification as listed below.
+Their test results are entered when the runs have been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Settlement
+     - State
+   * - C1
+     - The histogram clear takes 256 cycles from the start of union-find,
+       but a 4 x 4 ROI finishes union-find, resolve and output in about
+       100 cycles. The next load counts on bins that are not yet cleared.
+     - high
+     - A job ends only after the 256-bin clear has finished, and no load
+       starts before it (specification section 3.1).
+     - Handled in the specification. To be tested by run random (back-to-back
+       small ROIs with different mask levels).
+   * - C2
+     - In revision B a starving thread outranks a union write. The write is
+       delayed, its table entry leaves the window before it lands, and a
+       later read misses the link.
+     - high
+     - A starving thread never outranks a union write. Union writes hold
+       their request until granted and keep their table entry until they
+       land, from the base RTL on (specification section 5.3).
+     - Handled in the specification. To be checked by the protocol model,
+       and tested by forced bank denials in the bench, which are still to be
+       added.
+   * - C3
+     - STATUS read right after START returns the old DONE, and ROI_SIZE can
+       still be written before ``clk_px`` has copied it.
+     - high
+     - A ``clk_cfg`` busy flag set by the START write masks DONE and locks
+       ROI_SIZE. It is released on the next rise of the synchronized done or
+       when a ``clk_px`` reset is seen (specification section 6.3).
+     - Handled in the specification. To be tested by run registers.

@@ -1,0 +1,744 @@
+..
+   ==========================================================================
+   specification.rst    Specification, floorplan and clocking of the MRU
+   ==========================================================================
+
+======================================================
+Morphological Reconstruction Unit (MRU) Specification
+======================================================
+
+1  Function
+===========
+
+The MRU reconstructs an 8-bit marker image under an 8-bit mask image by
+grayscale dilation, over a region of interest (ROI) of 1 x 1 to 64 x 64
+pixels. The ISP streams the ROI in as (mask, marker) pairs, the block builds a
+union-find forest of the pixels in ten SRAM macros, and the reconstructed
+image streams out in raster order. Every result equals the grayscale
+reconstruction by iterated geodesic dilation of the marker under the mask,
+with 8-connectivity.
+
+The block also carries the ISP's 137-bit write bus to the frame-buffer
+controller through two register stages, and it is controlled through a
+register port on its own clock. Ports, protocols and registers are specified
+in the MRU Interface Specification.
+
+The block is one flat level (``mru``) in IHP SG13G2, closed at 100 MHz on
+``clk_px`` at the slow corner (1.08 V, 125 C) with 5% OCV. The two parameters
+below set its size. Values marked *est.* in this document are planned and
+will be replaced by the run that measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Parameter
+     - Default
+     - Legal
+     - Meaning
+   * - ``NUM_THREADS``
+     - 6 (est.)
+     - 4 to 8
+     - Find threads. Set after the first synthesis to come nearest 30,000
+       cells.
+   * - ``WINDOW``
+     - 4 (est.)
+     - 1 to 8
+     - Pixels in flight in the union-find pipeline. Fixed after the model's
+       access statistics.
+
+2  Algorithm
+============
+
+2.1  Processing order
+---------------------
+
+Pixels are processed in decreasing mask level. Pixels of equal level are
+taken in serpentine order: row 0 first, even rows from left to right and odd
+rows from right to left. The serpentine position of pixel (x, y) in an ROI of
+width w is
+
+``serp(x, y) = y * w + (y odd ? w - 1 - x : x)``
+
+Plain raster order would make every row of a plateau a parent chain as long as
+the row, and the first find of the next row would walk all of it. With the
+serpentine order the next row starts beside the end of the previous one.
+
+Pixel q is processed before pixel p if and only if mask(q) > mask(p), or
+mask(q) = mask(p) and serp(q) < serp(p). This order key is evaluated from the
+mask field of the neighbour's node word, which never changes after the load.
+For an 8-neighbour the serpentine comparison needs no width, because the row
+above is always earlier, the row below always later, and within the row the
+direction follows the parity of y.
+
+2.2  Link rule
+--------------
+
+When pixel p is processed, its value starts at v = min(marker(p), mask(p)).
+For every processed 8-neighbour q, the root r of q is found, and every
+distinct r is treated as follows:
+
+* If value(r) < mask(p), r is linked under p (parent(r) = p) and
+  v = max(v, value(r)).
+* If value(r) >= mask(p), r stays a root. Every pixel of its set already has
+  its final value, and v = max(v, value(r)).
+
+Finally v = min(v, mask(p)) is written as value(p), and p is marked
+processed. A root that stays a root in this way is never linked later,
+because every later pixel has a mask level no higher than mask(p).
+
+2.3  Path compression with one parent field
+-------------------------------------------
+
+With the link rule, every pixel that is not a root ends with the value of the
+root of its set. A parent pointer therefore only has to lead to some ancestor
+of the pixel, never to a particular one. Path compression replaces a parent by
+the root found for it, which is also an ancestor, so one parent field serves
+both the find and the resolve pass. Two more properties follow from the
+rules:
+
+* A parent pointer only ever moves to an ancestor, so a parent read earlier
+  is still a valid starting point for a find.
+* A pixel's value is written once, when it retires, and a root's value never
+  changes afterwards.
+
+2.4  Resolve
+------------
+
+The resolve pass reads the sorted-index memory from the last slot to the
+first, the exact reverse of the processing order, and writes
+value(parent(p)) into every pixel p that is not a root. A parent is always
+processed after its children, so it is resolved before them. Resolving in any
+other order is wrong. With mask [5, 5, 5] and marker [0, 0, 5] in one row,
+increasing level with raster ties gives [0, 5, 5] instead of [5, 5, 5].
+
+3  Phases and Throughput
+========================
+
+A job runs the phases below in order on ``clk_px``. The estimates are for a
+full 64 x 64 ROI with a source and a sink that never stall, counted from the
+first accepted ROI pixel to the last result transfer (the CYCLES register).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Phase
+     - Work
+     - Cycles (est.)
+   * - Load
+     - Write node words, count the 256-bin level histogram
+     - 4,100
+   * - Prefix
+     - Bin start slots, highest level first
+     - 270
+   * - Scatter
+     - Read mask levels in serpentine order, write each index into its slot
+     - 4,110
+   * - Union-find
+     - Pixels in sorted order, about 3.4 cycles each. The histogram is
+       cleared meanwhile.
+     - 14,000
+   * - Resolve
+     - Reverse sorted pass, about 1.2 cycles each
+     - 5,000
+   * - Output
+     - Raster read-out, one pixel per cycle
+     - 4,100
+   * - Total
+     -
+     - 31,600
+
+The bound on the reference workload is 36,000 cycles with 6 threads and
+42,000 with 4 threads. The other phases take 17,580 cycles, so union-find may
+take up to 18,420 cycles (4.5 cycles a pixel) before the 6-thread bound is
+missed. The union-find estimate is confirmed by the reference model's access
+statistics (bank accesses and hops per pixel, longest find) on the reference
+workload, a flat 64 x 64 ROI and a long-chain image before ``WINDOW`` is fixed.
+
+The reference workload is a 64 x 64 inspection image made by the project's
+case generator (background gradient, blobs, small defects and noise, with
+marker = mask - 24 clipped at 0). The contention image drives many finds into
+one bank at once.
+
+3.1  End of a job
+-----------------
+
+The histogram must hold 256 zero bins when a load starts. The clear writes one
+bin a cycle on the histogram's write port and starts with union-find, which
+does not use the histogram. A full ROI hides the 256 cycles, but a small ROI
+does not (a 4 x 4 ROI finishes union-find, resolve and output in about 100
+cycles). The rule is therefore:
+
+* A job ends (done) only after the output phase has made its last transfer
+  and the clear has written all 256 bins.
+* No job starts before the clear has finished.
+* After every ``clk_px`` reset the clear runs once before a start is taken.
+
+CYCLES stops at the last result transfer and does not include the wait for
+the clear.
+
+4  Memories
+===========
+
+The ten macros are listed below with their layouts. Field writes use the
+macros' bit masks, so no field is read, modified and written back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 40
+
+   * - Use
+     - Macro (size)
+     - Count
+     - Organization
+   * - Node store
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (416.64 x 191.34 um)
+     - 8
+     - Bank = {y[0], x[1:0]}, word address = {y[5:1], x[5:2]}
+   * - Sorted indices
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um)
+     - 1
+     - Slot s in word s[11:2], lane s[1:0]
+   * - Histogram
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist`` (419.95 x 136.97 um)
+     - 1
+     - Read on port A, write on port B
+
+A pixel index is 12 bits, {y[5:0], x[5:0]}, with a row stride of 64 whatever
+the ROI width. The node word holds the fields below.
+
+=========  ==========  =========================================================
+Bits       Field       Content
+=========  ==========  =========================================================
+[11:0]     parent      Index of the parent, own index for a root
+[19:12]    mask        Mask level, written at load and never changed
+[27:20]    value       min(marker, mask) at load, final value at retirement,
+                       root value after resolve
+[28]       processed   Set at retirement
+[31:29]    zero
+=========  ==========  =========================================================
+
+A lane of the sorted-index memory occupies bits [16L+15:16L] and holds the
+index in its low 12 bits, with the upper four bits written 0. Lanes are
+written one at a time with the bit mask. Slot 0 holds a pixel of the highest
+mask level.
+
+A histogram word holds the count of its bin during the load. The prefix pass
+turns it into the bin's write pointer (the first slot of the bin), which the
+scatter increments. A read of a bin on port A in the cycle that port B writes
+it returns the old word, so the loader and the scatter forward every count or
+pointer still being written to every later read of the same bin. Comparing
+only consecutive levels is not enough (the sequence 40, 41, 40 breaks it).
+
+The SRAM delay inputs (``A_DLY``, ``B_DLY``) are tied high and the BIST pins
+are tied inactive.
+
+5  Union-Find Engine
+====================
+
+The engine contains the sequencer, ``NUM_THREADS`` find threads, the union
+unit and eight bank ports, one beside each node macro. Throughput comes from
+the threads and from the pixels in flight, never from a deeper hop.
+
+5.1  Sequencer and pixel window
+-------------------------------
+
+The sequencer reads the sorted indices four to a word and admits each pixel
+into one of ``WINDOW`` slots, which form a ring in sorted order. For the
+admitted pixel p it reads p's own word and the words of its in-ROI
+8-neighbours, at most one read per bank a cycle. Rows y - 1 and y + 1 map to
+the same three banks, so the nine words take at least two cycles.
+
+For every in-ROI neighbour q that is processed by the order key:
+
+* If parent(q) = q, q is a candidate root with value(q) as read.
+* Otherwise a find is dispatched to a free thread, starting at parent(q).
+
+Neighbours that are not processed are ignored. The processed flag is not used
+for this decision, because a neighbour still in flight reads as unprocessed.
+A neighbour that is in flight or recently retired reads as a root with its
+load value, and the union unit corrects it from its table (section 5.4).
+
+5.2  Find threads and the hop
+-----------------------------
+
+A thread keeps one dependent hop in flight. It reads the word at its current
+address, and if the parent equals the address the root is found. Otherwise
+the parent becomes the next address. The root and its value go to the slot as
+soon as they are known. The thread then writes parent = root into the few
+nodes it walked (parent field only, by bit mask) and becomes free when those
+writes have been granted.
+
+Without bank contention a hop takes exactly four cycles, from the thread's
+address register to its next address register, as below.
+
+=====  ====================================================================
+Cycle  Path
+=====  ====================================================================
+1      Thread address register, bank decode, arbitration and address mux,
+       across the channel to the macro pins
+2      Macro access (6.5 ns at the slow corner) into the read-data register
+       beside the macro
+3      Read data through the 8:1 return mux to the thread's word register
+4      Compare the parent with the node address, register the next address
+=====  ====================================================================
+
+Each cycle starts and ends in a register, so the loop cannot be pipelined
+further. The timing budget of each cycle is derived in section 9.3.
+
+5.3  Bank ports and arbitration
+-------------------------------
+
+Each bank port arbitrates the requesters of its bank, muxes address, data and
+bit mask into the macro, registers the read data and counts waits. Every
+requester holds its request until it is granted. In the base revision the
+priority is fixed, highest first:
+
+1. Phase units outside union-find (``ext``). These never request during
+   union-find and are always granted.
+2. Union unit writes.
+3. Sequencer reads.
+4. Thread 0, thread 1, up to thread ``NUM_THREADS`` - 1.
+
+A read and a write of the same node word cannot both reach a single-port bank
+in one cycle. The arbiter grants one of them, a write lands at the clock edge
+that ends its grant cycle, and a read granted later returns the written data.
+A read granted earlier returns the old word, which is safe because a parent
+only moves to an ancestor and the union unit corrects stale roots and values.
+
+Each bank port counts the consecutive cycles that a requester waits. The
+longest wait over all banks since the start of union-find is reported in
+MAX_WAIT.
+
+In revision B a thread that has lost four consecutive cycles at a bank wins
+in the next cycle over the sequencer and over the other threads. Among
+several such threads the lowest index wins. A starving thread never outranks a
+union write. A union write therefore waits at most while ``ext`` requests,
+which never happens during union-find, so its table entry (section 5.4) is
+released in bounded time. Both rules hold from the base RTL on, so the change
+to revision B touches only the thread order inside the arbiters.
+
+5.4  Union unit
+---------------
+
+The union unit retires the oldest slot once all its candidates are known. It
+keeps a table of the last T retirements, each entry holding the pixel, its
+final value and the roots it linked, with T >= ``WINDOW`` + 1.
+
+Each candidate (root r, value) is first corrected against the table, from the
+oldest entry to the newest:
+
+* If r is the entry's pixel, the value becomes the entry's value.
+* If r is among the entry's linked roots, r becomes the entry's pixel and the
+  value becomes the entry's value.
+
+The link rule of section 2.2 is then applied to the corrected candidates, and
+the retirement writes parent(r) = p for each linked root, then value and
+processed into p's word, all by bit mask. Linking one root twice writes the
+same word twice and is harmless. The chase over the table is pipelined (for
+example two candidates a cycle), never one chain over all candidates.
+
+Every write of a retirement lands before the next retirement starts. An entry
+stays in the table until it is one of the T most recent and all its writes
+have landed.
+
+5.5  Correctness window
+-----------------------
+
+A read by the sequencer or a thread for pixel p is issued after p is
+admitted, so it sees every write that landed before its grant. The
+retirements it may miss are those whose writes landed after p's admission. At
+p's retirement there are at most ``WINDOW`` of them: the ``WINDOW`` - 1 pixels
+ahead of p in the ring, and one earlier retirement whose writes were still
+landing when p was admitted. A table of T >= ``WINDOW`` + 1 entries holds all
+of them, so every stale root and every stale value is corrected.
+
+A processed neighbour always retires before p, because retirement follows the
+sorted order. An assertion checks that a processed neighbour whose word reads
+processed = 0 is a pixel in the window or in the table.
+
+5.6  Protocol model
+-------------------
+
+The bank protocol of the engine is model-checked at message level by a Murphi
+model (``make model``) with a 2 x 2 ROI, two banks, two threads, a window of
+two and a table of three entries. It checks ownership, data, order and
+deadlock, with revision B's guard and the union write hold as switches.
+Findings and what the model leaves out are recorded here when it has run.
+Each counterexample becomes a bench test.
+
+6  Clocks, Resets and Crossings
+===============================
+
+6.1  Clocks and modes
+---------------------
+
+The block has two clocks and two modes. The table gives the clock periods.
+
+==========  ==========  ==========  ===========================================
+Clock       func        shift       Use
+==========  ==========  ==========  ===========================================
+clk_px      10 ns       50 ns       Pixel pipeline, memories, pass-through
+clk_cfg     25 ns       50 ns       Register port, interrupt
+==========  ==========  ==========  ===========================================
+
+The clocks are asynchronous to each other. In ``func``, ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1, every flop is a scan flop on one
+of eight chains, and chain 7 holds exactly the ``clk_cfg`` flops, so no chain
+mixes domains. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, enabled by
+``scan_en`` in shift. No port is on a divided clock.
+
+6.2  Crossings
+--------------
+
+Every signal that crosses between the domains is listed below. The crossing
+paths are bounded by a 10 ns maximum delay, which is shorter than the two
+destination cycles that the qualifier of each multi-bit crossing takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Signal
+     - Direction
+     - Method
+   * - ``start_req``
+     - cfg to px
+     - Level, two-flop synchronizer. The px side takes it with an armed edge
+       detector.
+   * - ``px_alive``, ``px_busy``, ``px_done``
+     - px to cfg
+     - Levels, two-flop synchronizer without reset
+   * - ROI size (12 bits)
+     - cfg to px
+     - Held while BUSY. Copied by clk_px when a job starts, qualified by the
+       synchronized request.
+   * - CYCLES, MAX_WAIT (48 bits)
+     - px to cfg
+     - Snapshot flops, written when a job ends and read by the clk_cfg read
+       mux only while the synchronized done is 1
+
+The ROI size register, its ``clk_px`` copy and the snapshot are data flops
+without reset. A reset therefore only clears a qualifier and never changes
+data that the other domain is capturing.
+
+6.3  Start and done handshakes
+------------------------------
+
+A START write is taken by ``clk_cfg`` when BUSY is 0 and the synchronized
+``px_alive`` is 1. It sets ``start_req`` and a ``clk_cfg`` busy flag in the
+same edge. The flag makes BUSY read 1 and DONE read 0 from the next access on,
+and it locks ROI_SIZE before ``clk_px`` has seen the request. The flag is
+released on the next rise of the synchronized done or when the synchronized
+``px_alive`` is seen low. BUSY reads 1 while the flag is set or the
+synchronized ``px_busy`` is 1.
+
+``start_req`` is cleared when the synchronized ``px_busy`` is 1 or the
+synchronized ``px_alive`` is 0. On the ``clk_px`` side the request
+synchronizer resets to 1, and an armed flop is set only while the
+synchronized request is seen low. A job starts when the detector is armed, the
+request is high, the unit is idle and the histogram clear has finished. The
+ROI size is copied in that cycle, ``px_busy`` rises, ``px_done`` falls and the
+detector is disarmed. A request level left over from before a ``clk_px`` reset
+therefore never starts a job.
+
+A job ends with ``px_done`` rising and ``px_busy`` falling in one cycle, and
+CYCLES and MAX_WAIT are captured in the same cycle. ``clk_cfg`` detects a rise
+of the synchronized done only after it has seen it low while out of reset.
+The rise releases the busy flag and sets IRQ_STATUS if the flag was set, that
+is, if the job was started since the last ``clk_cfg`` reset.
+
+6.4  Resets
+-----------
+
+Each domain has an active-low reset with asynchronous assertion and a
+two-stage synchronizer for the release, bypassed by ``test_mode``. No port
+accepts a transfer while the logic behind it is in reset, and a reset of one
+domain alone never produces a start, a done or an interrupt in the other.
+
+A ``clk_px`` reset alone has these effects:
+
+* The running job is aborted. ``roi_ready`` and ``res_valid`` are low during
+  the reset, and the aborted job never restarts by itself.
+* ``clk_cfg`` sees ``px_alive`` fall, clears the busy flag and ``start_req``,
+  and reads BUSY = 0 and DONE = 0. The register file stays accessible.
+* After the release the histogram clear runs (256 cycles), and no job starts
+  before it has finished. ``clk_cfg`` accepts a START again once it has seen
+  ``px_alive`` high.
+* The pass-through has no reset, so its beats are never lost.
+
+A ``clk_cfg`` reset alone has these effects:
+
+* The register port accepts no access until the reset synchronizer releases.
+* ``start_req``, the busy flag, IRQ_ENABLE and IRQ_STATUS are cleared, so
+  ``irq_done`` is 0. ROI_SIZE keeps its value.
+* A running job runs on. BUSY reads 1 until it ends, from the synchronized
+  ``px_busy``, and DONE reads 1 after it ends. Its end sets no interrupt,
+  because it was not started since the reset.
+* The status synchronizer has no reset, so DONE still reads 1 after the
+  release if the last job had ended.
+
+The minimum lengths below are set by the handshakes that each reset must
+clear.
+
+==========  ====================  ============================================
+Reset       Minimum               Set by
+==========  ====================  ============================================
+rst_px_n    5 clk_cfg periods     ``clk_cfg`` must see ``px_alive`` low
+            (125 ns)
+rst_cfg_n   3 clk_cfg periods     ``clk_px`` must see ``start_req`` low
+            (75 ns)
+==========  ====================  ============================================
+
+``rst_px_n`` clears the ``clk_px`` flops at once, and ``px_alive`` rises again
+about three ``clk_px`` cycles after the release. ``clk_cfg`` must sample
+``px_alive`` low at least once, or its busy flag and request are never
+cleared, BUSY reads 1 for ever and every later START is ignored. One
+``clk_cfg`` period covers the worst phase, and a second covers a first sample
+that resolves high. The remaining three periods are margin, so that the
+busy flag and request are also cleared before the next START could be taken.
+Five ``clk_cfg`` periods are 12.5 ``clk_px`` periods, far longer than the
+``clk_px`` reset synchronizer needs.
+
+``rst_cfg_n`` clears the ``clk_cfg`` flops at once, and the register port stays
+closed for two more ``clk_cfg`` cycles after the release. ``start_req`` falls
+with the reset and must be sampled low by ``clk_px``, through its two-stage
+synchronizer, so that the start detector is armed for the next START. That
+takes at most three ``clk_px`` periods (30 ns). Three ``clk_cfg`` periods give
+more than twice that, and stay far above the 10 ns bound on the reset input
+paths.
+
+When both resets are asserted together, each domain behaves as above and the
+block returns to its power-up state, with the histogram cleared before the
+first job.
+
+7  Floorplan
+============
+
+7.1  Core size
+--------------
+
+The core is sized at 50% utilization, counting the macros and the standard
+cells of the scan netlist, at about 1.5:1. The table derives it.
+
+===================================  ================
+Item                                 Area
+===================================  ================
+Node store, 8 x 79,720 um2           0.638 mm2
+Sorted indices                       0.264 mm2
+Histogram                            0.058 mm2
+Macros                               0.960 mm2
+Standard cells (est.)                0.45 mm2
+Total at 50% utilization             2.82 mm2
+Core, 2,050 x 1,360 um (1.51:1)      2.79 mm2 (50.5%)
+===================================  ================
+
+The outline is fixed at RTL freeze. If the first synthesis moves the cell
+area by more than 10%, the core is resized from this table before then.
+
+7.2  Macro placement
+--------------------
+
+The node banks form two rows, flush with the north and south core edges. The
+north row (N0 to N3) is placed unmirrored, so that its pins face south, and
+the south row (N4 to N7) is mirrored about the x axis, so that its pins face
+north. Bank k faces bank k + 4 across the centre band. Four macros of
+416.64 um with three 40 um channels make a row 1,786.56 um long, placed flush
+with the east edge. That leaves 263.44 um at the west end, of which a 40 um
+channel separates the rows from an IO column 223.44 um wide.
+
+The centre band is 1,360 - 2 x 191.34 = 977.32 um high. The sorted-index
+macro is placed below the north row at the west end of the band with its
+pins facing south, and the histogram above the south row with its pins facing
+north. With 40 um channels to the banks, 423.89 um remain between them for the
+loader and the sorter. The bank ports sit in front of their macros' pins, and
+the sequencer, threads and union unit in the middle of the band. The longest
+thread-to-bank wire is then about 0.7 mm across and 0.5 mm down, about
+1.2 mm.
+
+The first floorplan is sketched below.
+
+::
+
+                north pins (IO column): clk_cfg, rst_*, roi_*, cfg_*
+            +--------+--------+--------+--------+--------+
+            | IO     |   N0   |   N1   |   N2   |   N3   |  pins face south
+            | column +--------+--------+--------+--------+
+            |        | SORT      bank ports N0..N3        |
+  pt_in --> | pt 1   |                                    |
+  clk_px -> | loader | sorter    sequencer, threads,  pt 2| --> pt_out
+            | regs   |           union, resolve           |
+            | output | HIST      bank ports N4..N7        |
+            |        +--------+--------+--------+--------+
+            |        |   N4   |   N5   |   N6   |   N7   |  pins face north
+            +--------+--------+--------+--------+--------+
+                south pins (IO column): res_*, irq_done, scan_*, test_mode
+
+7.3  Pins
+---------
+
+No vertical routing layer crosses a macro row, so the north and south pins
+sit in the IO column, and the east pins sit in the centre band. The pin count
+of each edge is checked against its space below, with vertical pins on Metal2
+and horizontal pins on Metal3.
+
+=====  =====  ==================  ===============  ==============
+Edge   Pins   Pitch               Length needed    Length free
+=====  =====  ==================  ===============  ==============
+North  96     1.92 um (4 tracks)  184 um           223 um
+South  29     1.92 um             56 um            223 um
+West   138    1.68 um (4 tracks)  232 um           1,360 um
+East   137    1.68 um             230 um           977 um
+=====  =====  ==================  ===============  ==============
+
+The pin order is given in the MRU Integration Notes.
+
+7.4  Pass-through route
+-----------------------
+
+The pass-through pins are centred on mid-height on both edges, in the same
+order, so that each bit runs straight across. The first stage is placed
+within 150 um of the west pins and the second within 150 um of the east pins.
+Between them the bus runs about 1.8 mm on Metal5 along the centre band, with
+repeaters in the band. It needs 137 of the band's 2,036 Metal5 tracks.
+
+7.5  Routing layers
+-------------------
+
+Signals use Metal1 to Metal5, and only Metal5 crosses the macros. Over a node
+macro the power straps take at most a quarter of the 398 Metal5 tracks, which
+leaves about 298 for the crossbar legs to the far banks.
+
+8  Power Grid
+=============
+
+The grid uses the layers below.
+
+==========  =============  ====================================================
+Layer       Direction      Use
+==========  =============  ====================================================
+Metal1      horizontal     Follow-pin rails on every row
+Metal5      horizontal     Straps over each macro, joined to its Metal4
+                           supply pins, at most a quarter of the tracks
+TopMetal1   vertical       Straps over the core
+TopMetal2   horizontal     Straps over the core, also the block supply pins
+==========  =============  ====================================================
+
+Strap widths and pitches are set by the grid script from the first static
+IR-drop run with the workload's activity.
+
+The static IR-drop limit is 3% per rail (32.4 mV at 1.08 V) from the chip's
+supply to the cells. The drops of the chip grid and of the block grid add, so
+the limit is shared out: the block's own grid is held to 2% (21.6 mV) measured
+from its TopMetal2 pins, and 1% (10.8 mV) is left to the chip grid above them.
+The sign-off command judges the full 3%, and the block's 2% share is compared
+with its figure in the run record.
+
+9  Clock Tree and Timing
+========================
+
+9.1  clk_px tree
+----------------
+
+``clk_px`` enters on the west edge near mid-height and has one tree. The SRAM
+clock pins are leaves of the register tree, balanced with their bank-port
+registers within 100 ps. The tree is sized as follows:
+
+* About 2,800 sinks (est.) need four buffer levels at a fanout of 8, because
+  8^3 = 512 is too few and 8^4 = 4,096 is enough.
+* The farthest bank clock pin is about 2.5 mm from the clock pin.
+* Stage delays at the slow corner give 1.35 to 1.6 ns, so the insertion target
+  is 1.7 ns.
+* The register skew target is 150 ps.
+
+Leaves carry at most 8 sinks, the Liberty fanout limit, and at most 6 in the
+thread and bank-port areas. Every leaf there keeps two free slots under the
+limit for revision B (section 10).
+
+``clk_cfg`` enters in the IO column with the register port and has a small
+tree there.
+
+9.2  Port budgets
+-----------------
+
+Port budgets are given against the mean clock arrival at the port registers.
+The time left inside the block is derived below, with 0.3 ns setup
+uncertainty.
+
+=====================  ==========  =======  ======================
+Interface              Clock       Budget   Left inside the block
+=====================  ==========  =======  ======================
+ROI stream             clk_px      4.5 ns   5.2 ns
+Result stream          clk_px      4.0 ns   5.7 ns
+Pass-through in        clk_px      5.5 ns   4.2 ns
+Pass-through out       clk_px      5.0 ns   4.7 ns
+Register port, irq     clk_cfg     12 ns    12.7 ns
+=====================  ==========  =======  ======================
+
+Port registers sit within 150 um of their pins.
+
+9.3  Hop budget
+---------------
+
+The four hop cycles are budgeted below at the slow corner. OCV of 5% on the
+uncommon part of the clock path costs at most 0.17 ns on these paths.
+
+=====  ==============================================================  ========
+Cycle  Budget                                                          Left
+=====  ==============================================================  ========
+1      10 - 0.3 uncertainty - 0.15 skew - 0.17 OCV - 1.5 revision-B    7.7 ns
+       reserve - 0.2 address setup, for decode, arbitration, mux
+       and about 1.2 mm of wire
+2      10 - 0.3 - 0.1 macro-to-register skew - 6.5 access - 0.1 setup  3.0 ns
+3      10 - 0.3 - 0.15 - 0.17, for the 8:1 mux and 1.2 mm of wire      9.4 ns
+4      10 - 0.3 - 0.15 - 0.17, for a 12-bit compare and next-address   9.4 ns
+       mux
+=====  ==============================================================  ========
+
+9.4  Timing levels
+------------------
+
+The MRU is one flat level, timed in one run with its own parasitics. No flat
+timing across a hierarchy is needed. Every timing exception in the
+constraints carries its reason. The only exceptions are the maximum delays on
+the crossings of section 6.2 and on the reset inputs.
+
+10  Revision B Readiness
+========================
+
+Revision B adds a starvation guard to the bank arbiters after netlist freeze,
+within at most 200 cells added or moved, with the macros, pins, clock tree
+and power grid frozen. New flops join existing clock leaves and scan chains.
+The base layout keeps these reserves:
+
+* Hop cycle 1 keeps at least 1.5 ns of setup slack at the slow corner.
+* The bank-port areas stay below 60% placement density.
+* At least 2 x ``NUM_THREADS`` free clock-leaf slots lie within 100 um of the
+  bank-port arbiters, for the two-bit loss count of each thread.
+* MAX_WAIT and the contention run exist from the first RTL, so the base
+  revision's longest wait is measured before the change.
+
+The guard follows the priority rule of section 5.3. On the contention image
+revision B must hold every bank wait to 12 cycles or less.
+
+11  Size Estimate
+=================
+
+The cell estimate at 6 threads is given per unit below.
+
+===========================  ================
+Unit                         Cells (est.)
+===========================  ================
+Find threads                 4,000
+Bank ports                   4,000
+Return muxes                 1,500
+Sequencer                    2,500
+Union unit                   3,000
+Other units                  6,000
+Before buffering             21,000
+After buffering              26,000
+===========================  ================
+
+About 2,800 flops become scan flops. The first synthesis gives the real count,
+and ``NUM_THREADS`` is then set between 4 and 8 to come nearest 30,000 cells.
