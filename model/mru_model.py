@@ -109,8 +109,40 @@ class Roi:
                 table[y * STRIDE + x] = found
         return table
 
+    def ring(self):
+        table = {}
+        for y in range(self.height):
+            for x in range(self.width):
+                table[y * STRIDE + x] = [(y + dy) * STRIDE + x + dx
+                                         if 0 <= x + dx < self.width and 0 <= y + dy < self.height
+                                         else None
+                                         for dx, dy in RING]
+        return table
+
     def to_raster(self, node_values):
         return [node_values[node] for node in self.nodes()]
+
+
+# N, E, S, W, then the corners NE, SE, SW, NW
+RING = ((0, -1), (1, 0), (0, 1), (-1, 0), (1, -1), (1, 1), (-1, 1), (-1, -1))
+
+
+def prune(ring, processed):
+    # Processed neighbours that touch each other are in one tree, or both of
+    # their roots are at or above mask(p), so one candidate for each touching
+    # group is enough. A corner is dropped when an edge beside it is processed,
+    # and an edge when the edge before it in N, E, S, W is, except that N stays
+    # when all four are processed.
+    edge = [processed[ring[index]] if ring[index] is not None else False for index in range(4)]
+    kept = []
+    for index in range(4):
+        if edge[index] and not (edge[index - 1] and not (index == 0 and all(edge))):
+            kept.append(ring[index])
+    for index in range(4):
+        corner = ring[4 + index]
+        if corner is not None and processed[corner] and not (edge[index] or edge[(index + 1) % 4]):
+            kept.append(corner)
+    return kept
 
 
 def bank_of(node):
@@ -144,11 +176,12 @@ def sorted_nodes(roi):
 #  Sequential union-find
 # ==============================================================================
 
-def reconstruct(roi):
+def reconstruct(roi, pruning=True):
     mask = roi.node_mask()
     marker = roi.node_marker()
     serp = roi.serpentine()
     around = roi.neighbours()
+    ring = roi.ring()
     order = sorted_nodes(roi)
 
     parent = list(range(NUM_NODES))
@@ -166,11 +199,14 @@ def reconstruct(roi):
     for p in order:
         level = mask[p]
         candidate = value[p]
+        before = {}
         for q in around[p]:
-            if not (mask[q] > level or (mask[q] == level and serp[q] < serp[p])):
-                continue
-            if not processed[q]:
+            before[q] = mask[q] > level or (mask[q] == level and serp[q] < serp[p])
+            if before[q] != processed[q]:
                 raise AssertionError("order key and processed flag disagree at node %d" % q)
+        kept = prune(ring[p], before) if pruning else [q for q in around[p] if before[q]]
+
+        for q in kept:
             r = find(q)
             if r == p:
                 continue
@@ -251,7 +287,7 @@ IDLE, READ, WAIT, WRITE = range(4)
 
 
 class Slot:
-    __slots__ = ("pixel", "pending", "outstanding", "finds", "candidates", "admitted")
+    __slots__ = ("pixel", "pending", "outstanding", "finds", "candidates", "admitted", "words")
 
     def __init__(self, pixel, reads, admitted):
         self.pixel = pixel
@@ -260,6 +296,7 @@ class Slot:
         self.finds = 0
         self.candidates = []
         self.admitted = admitted
+        self.words = {}
 
 
 class Thread:
@@ -289,11 +326,12 @@ class Statistics:
 
 class Pipeline:
 
-    def __init__(self, roi, threads=6, window=4, table=None):
+    def __init__(self, roi, threads=6, window=4, table=None, pruning=True):
         self.roi = roi
         self.num_threads = threads
         self.window = window
         self.table_size = window + 1 if table is None else table
+        self.pruning = pruning
 
     def run(self):
         roi = self.roi
@@ -301,6 +339,7 @@ class Pipeline:
         marker = roi.node_marker()
         serp = roi.serpentine()
         around = roi.neighbours()
+        ring = roi.ring()
         order = sorted_nodes(roi)
         total = len(order)
         stats = Statistics()
@@ -335,26 +374,27 @@ class Pipeline:
                 if event[0] == "seq":
                     _, slot, node, word_parent, word_value, word_done = event
                     slot.outstanding -= 1
-                    if node == slot.pixel:
-                        continue
                     p = slot.pixel
-                    before = mask[node] > mask[p] or (mask[node] == mask[p] and serp[node] < serp[p])
+                    before = node != p and (
+                        mask[node] > mask[p] or (mask[node] == mask[p] and serp[node] < serp[p]))
                     if word_done and not before:
                         raise AssertionError("node %d flagged processed ahead of node %d" % (node, p))
-                    if not before:
-                        continue
-                    if not word_done:
+                    if before and not word_done:
                         recent = any(other.pixel == node for other in window)
                         recent = recent or any(entry[0] == node for entry in table)
                         if not recent:
                             raise AssertionError("node %d unprocessed and not in flight" % node)
-                    stats.candidates += 1
-                    if word_parent == node:
-                        slot.candidates.append((node, word_value))
-                    else:
-                        slot.finds += 1
-                        stats.finds += 1
-                        find_queue.append((slot, word_parent, node))
+                    if before:
+                        slot.words[node] = (word_parent, word_value)
+                        if not self.pruning:
+                            self.take(slot, node, find_queue, stats)
+
+                    # The pruning rule needs the order key of every ring
+                    # neighbour, so candidates wait for the last word.
+                    if self.pruning and not slot.pending and slot.outstanding == 0:
+                        processed = collections.defaultdict(bool, dict.fromkeys(slot.words, True))
+                        for kept in prune(ring[p], processed):
+                            self.take(slot, kept, find_queue, stats)
                 else:
                     _, thread, node, word_parent, word_value = event
                     if word_parent == node:
@@ -515,17 +555,28 @@ class Pipeline:
         self.stats = stats
         return roi.to_raster(mem_value)
 
+    @staticmethod
+    def take(slot, node, find_queue, stats):
+        word_parent, word_value = slot.words[node]
+        stats.candidates += 1
+        if word_parent == node:
+            slot.candidates.append((node, word_value))
+        else:
+            slot.finds += 1
+            stats.finds += 1
+            find_queue.append((slot, word_parent, node))
+
 
 # ==============================================================================
 #  Command line
 # ==============================================================================
 
-def check(roi, threads=6, window=4):
+def check(roi, threads=6, window=4, pruning=True):
     expected = dilate(roi)
-    sequential = reconstruct(roi)
+    sequential = reconstruct(roi, pruning)
     if sequential != expected:
         raise AssertionError("union-find differs from geodesic dilation")
-    pipeline = Pipeline(roi, threads, window)
+    pipeline = Pipeline(roi, threads, window, pruning=pruning)
     if pipeline.run() != expected:
         raise AssertionError("access model differs from geodesic dilation")
     return expected, pipeline.stats
@@ -537,10 +588,12 @@ def main():
     parser.add_argument("--res", help="expected result NAME.res to compare with")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--window", type=int, default=4)
+    parser.add_argument("--no-pruning", dest="pruning", action="store_false",
+                        help="take every processed neighbour as a candidate")
     args = parser.parse_args()
 
     roi = read_roi(args.roi)
-    result, stats = check(roi, args.threads, args.window)
+    result, stats = check(roi, args.threads, args.window, args.pruning)
     if args.res and read_res(args.res) != result:
         print("MODEL FAIL %s differs from %s" % (args.roi, args.res))
         return 1

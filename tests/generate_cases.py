@@ -158,6 +158,109 @@ CASES += [("rand_%dx%d_%d" % size, lambda size=size: random_case(*size)) for siz
 
 
 # ==============================================================================
+#  Random check
+# ==============================================================================
+
+def stress_case(rng):
+    width = rng.choice((rng.randint(1, 8), rng.randint(1, 64)))
+    height = rng.choice((rng.randint(1, 8), rng.randint(1, 64)))
+    size = width * height
+    kind = rng.choice(("noise", "levels", "plateaus", "blocks"))
+
+    # mask
+    if kind == "noise":
+        mask = [rng.randrange(256) for _ in range(size)]
+    elif kind == "levels":
+        palette = rng.sample(range(256), rng.randint(1, 4))
+        mask = [rng.choice(palette) for _ in range(size)]
+    elif kind == "plateaus":
+        palette = rng.sample(range(256), rng.randint(2, 3))
+        mask = [palette[0]] * size
+        for _ in range(rng.randint(1, 10)):
+            left, top = rng.randrange(width), rng.randrange(height)
+            right, bottom = rng.randint(left, width - 1), rng.randint(top, height - 1)
+            level = rng.choice(palette)
+            for y in range(top, bottom + 1):
+                for x in range(left, right + 1):
+                    mask[y * width + x] = level
+    else:
+        cell = rng.choice((2, 4, 8))
+        palette = rng.sample(range(256), rng.randint(2, 5))
+        coarse = [[rng.choice(palette) for _ in range(width // cell + 1)]
+                  for _ in range(height // cell + 1)]
+        mask = [coarse[y // cell][x // cell] for y in range(height) for x in range(width)]
+
+    # marker
+    style = rng.choice(("seeds", "offset", "below", "any"))
+    if style == "seeds":
+        marker = [0] * size
+        for index in rng.sample(range(size), rng.randint(1, min(size, 6))):
+            marker[index] = mask[index]
+    elif style == "offset":
+        offset = rng.choice((1, 8, 24, 100))
+        marker = [max(level - offset, 0) for level in mask]
+    elif style == "below":
+        marker = [rng.randint(0, level) for level in mask]
+    else:
+        marker = [rng.randrange(256) for _ in range(size)]
+    return mru_model.Roi(width, height, mask, marker), rng.randint(4, 8), rng.randint(1, 8)
+
+
+def disagreement(roi, threads, window):
+    expected = mru_model.dilate(roi)
+    try:
+        for pruning in (True, False):
+            if mru_model.reconstruct(roi, pruning) != expected:
+                return "union-find differs from dilation, pruning %s" % ("on" if pruning else "off")
+            if mru_model.Pipeline(roi, threads, window, pruning=pruning).run() != expected:
+                return "access model differs from dilation, pruning %s" % ("on" if pruning else "off")
+    except AssertionError as error:
+        return "assertion: %s" % error
+    return None
+
+
+def crop(roi, rows, columns):
+    pick = [y * roi.width + x for y in rows for x in columns]
+    return mru_model.Roi(len(columns), len(rows),
+                         [roi.mask[index] for index in pick], [roi.marker[index] for index in pick])
+
+
+def shrink(roi, threads, window):
+    # Drop single rows and columns while the image still fails.
+    reason = disagreement(roi, threads, window)
+    smaller = True
+    while smaller:
+        smaller = False
+        rows, columns = list(range(roi.height)), list(range(roi.width))
+        trials = [(rows[:index] + rows[index + 1:], columns) for index in range(len(rows))]
+        trials += [(rows, columns[:index] + columns[index + 1:]) for index in range(len(columns))]
+        for trial_rows, trial_columns in trials:
+            if not trial_rows or not trial_columns:
+                continue
+            trial = crop(roi, trial_rows, trial_columns)
+            trial_reason = disagreement(trial, threads, window)
+            if trial_reason:
+                roi, reason, smaller = trial, trial_reason, True
+                break
+    return roi, reason
+
+
+def random_check(count, seed):
+    rng = random.Random(seed)
+    for number in range(count):
+        roi, threads, window = stress_case(rng)
+        if disagreement(roi, threads, window):
+            roi, reason = shrink(roi, threads, window)
+            print("image %d fails at %d threads, window %d: %s" % (number, threads, window, reason))
+            print(mru_model.roi_text(roi, "// smallest failing image"), end="")
+            print("RANDOM FAIL")
+            return 1
+    print("%d random images agree with and without pruning" % count)
+    print("RANDOM PASS")
+    return 0
+
+
+# ==============================================================================
 #  Statistics
 # ==============================================================================
 
@@ -220,7 +323,13 @@ def main():
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
     parser.add_argument("--check", action="store_true",
                         help="compare with the files on disk instead of writing them")
+    parser.add_argument("--random", type=int, metavar="COUNT",
+                        help="check COUNT random images instead, pruning on and off")
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+
+    if args.random is not None:
+        return random_check(args.random, args.seed)
 
     files = build()
     if args.check:
