@@ -1,0 +1,49 @@
+# ============================================================================
+# tools.mk : tool commands for synthesis, layout and equivalence
+# ============================================================================
+
+GATESYN = gatesyn
+LAYPNR  = /usr/local/bin/laypnr
+EQCHECK = eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,NUM_THREADS,FILE_LIST)
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3)
+
+# $(call count_cells,NETLIST,REPORT)
+count_cells = $(GATESYN) counts --top mru \
+  --lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --macro-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  -o $(2) $(1)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The stock flow runs on the layout tool; its databases are read only by it.
+LAYOUT_EXE = $(LAYPNR)
+
+# $(call layout_script,SCRIPT)
+layout_script = $(LAYPNR) -exit $(1)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# $(call reference,OUT_FILE,FILE_LIST,NUM_THREADS)
+reference = $(GATESYN) ref --top mru -G NUM_THREADS=$(3) --ignore-assertions \
+  $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out --findings $(1).found -o $(1) -f $(2)
+
+# $(call prove,JOB_FILE)
+prove = $(EQCHECK) --config $(1)
+
+# $(call prove_job,TEMPLATE,JOB_FILE)
+comma := ,
+prove_job = sed -e '/^\#/d' -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" $(1) > $(2)
