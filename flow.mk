@@ -1,0 +1,114 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of the block
+# ============================================================================
+
+include tools/tools.mk
+
+NUM_THREADS  ?= 6
+RTL_LIST     ?= rtl/files.f
+FUNC_SDC     ?= constraints/mru_func.sdc
+FLOW_OUT     ?= build/flow
+LAYOUT_CORES  = 8
+
+SYNTH_OUT     = $(FLOW_OUT)/synth
+NETLIST       = $(SYNTH_OUT)/mru.v
+ORFS_WORK     = $(abspath $(FLOW_OUT)/orfs)
+RESULTS       = $(ORFS_WORK)/results/ihp-sg13g2/mru/base
+LOGS          = $(ORFS_WORK)/logs/ihp-sg13g2/mru/base
+PLACED        = $(FLOW_OUT)/placed.def
+
+FLOORPLAN_FILES = flow/config.mk flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/pin_order.tsv \
+                  flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/keepouts.tcl
+PLACE_FILES     = flow/place_checks.tcl flow/scan_stitch.tcl flow/reserve.tcl flow/report_place.tcl flow/picture.tcl
+
+# The netlist comes from synthesis, so the stock flow's own synthesis outputs
+# are marked old and never rebuilt.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# $(call save_def,STAGE)
+save_def = STAGE_DB=$(RESULTS)/$(1).odb STAGE_DEF=$(RESULTS)/$(1).def $(call layout_script,flow/save_def.tcl) \
+  > $(LOGS)/$(1)_def.log
+
+.PHONY: synth floorplan place early equiv check-floorplan
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(shell cat $(RTL_LIST) 2>/dev/null) $(RTL_LIST) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_OUT)
+	$(call synthesize,$(SYNTH_OUT),$(NUM_THREADS),$(RTL_LIST)) > $(SYNTH_OUT)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
+	$(call synthesize,$(SYNTH_OUT)/units,$(NUM_THREADS),$(RTL_LIST) units) > $(SYNTH_OUT)/units.log 2>&1
+	tclsh scripts/unit_cells.tcl $(SYNTH_OUT)/units/units.rpt | tee $(SYNTH_OUT)/units.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins, power grid and scan flops
+# ----------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FUNC_SDC) $(FLOORPLAN_FILES)
+	mkdir -p $(RESULTS) $(LOGS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+	$(ORFS) do-1_synth do-floorplan
+	@! grep -hE '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log \
+	  || (echo "a constraint matches nothing"; rm -f $@; exit 1)
+	$(call save_def,2_floorplan)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: $(PLACED)
+
+$(PLACED): $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-place
+	$(call save_def,3_3_place_gp)
+	$(call save_def,3_place)
+	cp $(RESULTS)/3_place.def $@
+	mkdir -p $(FLOW_OUT)/reports
+	STAGE_DB=$(RESULTS)/3_place.odb REPORT_DIR=$(FLOW_OUT)/reports \
+	  $(call layout_script,flow/report_place.tcl) > $(FLOW_OUT)/reports/report_place.log 2>&1 \
+	  || (tail -20 $(FLOW_OUT)/reports/report_place.log; exit 1)
+	PICTURE_DEF=$(abspath $@) PICTURE_PNG=$(abspath $(FLOW_OUT)/placed.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(FLOW_OUT)/reports/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Checks of the placed block
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(PLACED)
+	PLACED_DEF=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_OUT)/check_floorplan.log 2>&1 \
+	  || (grep -E 'FAIL|Error' $(FLOW_OUT)/check_floorplan.log; exit 1)
+	grep -E '^(core|bank|scan|check_floorplan)' $(FLOW_OUT)/check_floorplan.log
+
+early: $(PLACED)
+	signoff run signoff/mru.toml --early $(PLACED)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(FLOW_OUT))/equiv
+
+equiv: $(PLACED)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call reference,$(EQUIV_DIR)/in/ref.v,$(RTL_LIST),$(NUM_THREADS)) > $(EQUIV_DIR)/ref.log 2>&1
+	STAGE_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQUIV_DIR)/in/net.v \
+	  $(call layout_script,flow/write_netlist.tcl) > $(EQUIV_DIR)/netlist.log 2>&1
+	cp -r $(SYNTH_OUT)/stages $(EQUIV_DIR)/in/stages
+	$(call prove_job,tools/equiv.yaml.in,$(EQUIV_DIR)/job.yaml)
+	cd $(EQUIV_DIR) && $(call prove,job.yaml)

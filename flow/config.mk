@@ -1,0 +1,72 @@
+# ============================================================================
+# config.mk : layout settings of the reconstruction unit
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS    = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME            = mru
+export DESIGN_NICKNAME        = mru
+export PLATFORM               = ihp-sg13g2
+export SDC_FILE               = $(ROOT_DIR)/constraints/mru_func.sdc
+
+# ----------------------------------------------------------------------------
+# Views and corners
+# ----------------------------------------------------------------------------
+
+export CORNERS                = slow fast
+export ADDITIONAL_LEFS        = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS         = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export SLOW_LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                                $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES         = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                                $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES          = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                                $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES              = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 2194.56 x 1462.86 um (4572 sites by 387 rows), 15 um inside the die.
+export DIE_AREA               = 0 0 2225.28 1493.10
+export CORE_AREA              = 15.36 15.12 2209.92 1477.98
+export LOAD_ADDITIONAL_FILES  = 0
+export MAKE_TRACKS            = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_DIR)/layers.tcl
+export FOOTPRINT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/rows.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL           = $(FLOW_DIR)/keepouts.tcl
+export REMOVE_ABC_BUFFERS     = 1
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CLUSTER_FLOPS          = 0
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/reserve.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaves of 6 sinks leave 2 of the Liberty's 8 free for revision B's flops.
+export CTS_CLUSTER_SIZE       = 6
+export CTS_CLUSTER_DIAMETER   = 60

@@ -1,0 +1,12 @@
+# ============================================================================
+# layers.tcl : signal layers and global route capacity
+# ============================================================================
+
+set_routing_layers -signal Metal2-Metal5
+
+# Metal2 is crowded by cell pins and slows detailed routing, so its capacity
+# is reduced most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
