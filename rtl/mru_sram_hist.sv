@@ -1,0 +1,54 @@
+// ============================================================================
+// mru_sram_hist.sv : two-port histogram memory wrapper
+// ============================================================================
+
+module mru_sram_hist (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [15:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [15:0] wr_data
+);
+
+  logic [15:0] unused_port_b_data;
+
+  RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (rd_en),
+    .A_WEN       (1'b0),
+    .A_REN       (rd_en),
+    .A_ADDR      (rd_addr),
+    .A_DIN       (16'h0000),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rd_data),
+    .A_BM        (16'h0000),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'h00),
+    .A_BIST_DIN  (16'h0000),
+    .A_BIST_BM   (16'h0000),
+    .B_CLK       (clk),
+    .B_MEN       (wr_en),
+    .B_WEN       (wr_en),
+    .B_REN       (1'b0),
+    .B_ADDR      (wr_addr),
+    .B_DIN       (wr_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (unused_port_b_data),
+    .B_BM        (16'hFFFF),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'h00),
+    .B_BIST_DIN  (16'h0000),
+    .B_BIST_BM   (16'h0000)
+  );
+
+endmodule
