@@ -23,24 +23,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_px", "period_ns": 10, "target_ns": 10},
-    {"port": "clk_cfg", "period_ns": 25, "target_ns": 25}
+    {
+      "port": "clk_px",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 25,
+      "target_ns": 25
+    }
   ],
-  "reset": {"port": "rst_px_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_px_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mru_tb",
-    "files": ["tb/mru_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mru_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=contention",
+      "+test=flat",
+      "+test=directed",
+      "+test=random",
+      "+test=stalls",
+      "+test=registers",
+      "+test=passthru",
+      "+test=reset_px",
+      "+test=reset_cfg",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+4"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mru_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mru_func.sdc"]},
-  "goal": {"figure": "bench_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mru_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
