@@ -1,5 +1,5 @@
 # ============================================================================
-# tools.mk : tool commands for synthesis, layout and equivalence
+# tools.mk : tool commands for synthesis, layout, equivalence and simulation
 # ============================================================================
 
 GATESYN = gatesyn
@@ -47,3 +47,14 @@ prove = $(EQCHECK) --config $(1)
 # $(call prove_job,TEMPLATE,JOB_FILE)
 comma := ,
 prove_job = sed -e '/^\#/d' -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" $(1) > $(2)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Netlists start from X with the kit's cell models. Their specify blocks hold
+# only zero delays, so they are left out.
+SIMULATE = poppy sim -nospecify --timescale 1ns/10ps --threads 4 --build-threads 4 --seed 1
+
+# $(call simulate,TOP,LIBRARY_FILES,FILE_LISTS,FILES)
+simulate = $(SIMULATE) --top $(1) $(foreach file,$(2),-v $(file)) $(foreach list,$(3),-f $(list)) $(4)
