@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-NUM_THREADS  ?= 6
+NUM_THREADS  ?= 4
 RTL_LIST     ?= rtl/files.f
 FUNC_SDC     ?= constraints/mru_func.sdc
 FLOW_OUT     ?= build/flow

@@ -88,10 +88,20 @@ proc drive_scan_out {name q_net} {
 }
 
 proc stitch {chain flops} {
-  # A chain never ends on a synchronizer's first stage.
-  set last [lindex $flops end]
-  if {[regexp {\.meta\y} [$last getName]] && [llength $flops] > 1} {
-    set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
+  # The chain ends on a flop with a live reset that is no synchronizer's
+  # first stage, so scan_out is known after reset in functional mode and
+  # never samples a foreign clock's signal.
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set candidate [lindex $flops $index]
+    if {[regexp {\.meta\y} [$candidate getName]]} {
+      continue
+    }
+    set reset_driver [[[$candidate findITerm RESET_B] getNet] getFirstOutput]
+    if {$reset_driver ne "NULL" && [string match sg13g2_tiehi* [[[$reset_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set flops [concat [lreplace $flops $index $index] [list $candidate]]
+    break
   }
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $flops {
