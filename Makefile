@@ -7,12 +7,12 @@ SHELL       := /bin/bash
 BUILD       ?= build
 CONFIG      := signoff/mru.toml
 
-.PHONY: all ci bench signoff signoff-early model cases cases-check docs clean
+.PHONY: all ci bench model cases cases-check docs clean
 
 all: place
 
-include tools/tools.mk
 include flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and test images
@@ -42,16 +42,13 @@ docs:
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
-
-signoff-early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF)
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: cases-check docs bench place eqcheck signoff-early check-floorplan
+ci: cases-check docs bench place equiv early check-floorplan scan-shift four-state
 
 clean:
 	rm -rf $(BUILD)/*
