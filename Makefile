@@ -33,7 +33,7 @@ model:
 
 docs:
 	mkdir -p $(BUILD)/doc
-	for f in doc/*.rst README.rst; do \
+	for f in doc/*.rst README.rst tools/README.rst runs/*.rst model/README.rst model/protocol/README.rst; do \
 	  python3 -m docutils --halt=warning $$f $(BUILD)/doc/$$(basename $$f .rst).html; \
 	done
 

@@ -1,6 +1,6 @@
-=====================================
+======================================
 synth-0: first synthesis, thread count
-=====================================
+======================================
 
 The full RTL was synthesized at the slow corner with the functional
 constraints, once for each find-thread count from 4 to 8, with registers kept
