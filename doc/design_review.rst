@@ -123,8 +123,9 @@ runs are named by their ``+test`` argument.
 2  Open Cases
 =============
 
-Three further cases are settled in the MRU Specification as listed below.
-Their test results are entered when the runs have been made.
+Three further cases were found by reading the plan after the first review.
+Each held for the plan and is settled in the MRU Specification as listed
+below, with the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +143,8 @@ Their test results are entered when the runs have been made.
      - high
      - A job ends only after the 256-bin clear has finished, and no load
        starts before it (specification section 3.1).
-     - Handled in the specification. To be tested by run random (back-to-back
-       small ROIs with different mask levels).
+     - Fixed in the phase control. Run random (small_a then small_b
+       back-to-back, different mask levels) passes in run bench-1.
    * - C2
      - In revision B a starving thread outranks a union write. The write is
        delayed, its table entry leaves the window before it lands, and a
@@ -152,9 +153,12 @@ Their test results are entered when the runs have been made.
      - A starving thread never outranks a union write. Union writes hold
        their request until granted and keep their table entry until they
        land, from the base RTL on (specification section 5.3).
-     - Handled in the specification. To be checked by the protocol model,
-       and tested by forced bank denials in the bench, which are still to be
-       added.
+     - Fixed in the base RTL: the union unit clears a write only on its
+       grant and commits the next retirement only when every write has
+       landed. The protocol models show a one-cycle write lost under a
+       guard that outranks it, and no loss with held writes. No requester
+       outranks the union unit in either revision, so no denial can be
+       forced at the ports and the bench has no such test.
    * - C3
      - STATUS read right after START returns the old DONE, and ROI_SIZE can
        still be written before ``clk_px`` has copied it.
@@ -162,4 +166,6 @@ Their test results are entered when the runs have been made.
      - A ``clk_cfg`` busy flag set by the START write masks DONE and locks
        ROI_SIZE. It is released on the next rise of the synchronized done or
        when a ``clk_px`` reset is seen (specification section 6.3).
-     - Handled in the specification. To be tested by run registers.
+     - Fixed in the register file. Run registers passes in run bench-1, and
+       fails on a stand-in with the old DONE unmasked or ROI_SIZE writable
+       while busy.
