@@ -304,9 +304,15 @@ states during each reset are listed below.
      - unchanged
 
 After ``rst_px_n`` ends, ``roi_ready`` stays 0 until a START has been accepted
-and the histogram clear has finished. After ``rst_cfg_n`` ends, the first
-access is accepted at the first edge at which the reset synchronizer has
-released and ``cfg_req`` is 1.
+and the histogram clear has finished. When the START is accepted before the
+clear has finished, ``roi_ready`` rises at exactly the 263rd rising ``clk_px``
+edge after ``rst_px_n`` rises. The count includes the two synchronizer stages
+and the 256-cycle clear.
+
+After ``rst_cfg_n`` ends, the first access is accepted at the first edge at
+which the reset synchronizer has released and ``cfg_req`` is 1. With
+``cfg_req`` held at 1 through the reset, that is the third rising ``clk_cfg``
+edge after ``rst_cfg_n`` rises.
 
 10  Concurrent Requests
 =======================

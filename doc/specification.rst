@@ -311,6 +311,25 @@ Each bank port counts the consecutive cycles that a requester waits. The
 longest wait over all banks since the start of union-find is reported in
 MAX_WAIT.
 
+The waits of a job depend only on its image, because union-find starts after
+the load and none of its requesters sees port traffic. A 1 x 1 ROI never has
+two requesters at one bank, so its MAX_WAIT is 0. The base RTL gives the
+MAX_WAIT values below for four small images, and the testbench expects them
+exactly. In the block images the mask is 200 inside the block and 0
+elsewhere, and the marker equals the mask. No pixel is then linked and no find
+is dispatched, so every wait is a sequencer read behind a union write. No
+thread waits four cycles in any of these images, so revision B gives the same
+values. The values follow the engine's schedule and are updated with it.
+
+=============  =====  ==================================  ==========================  ========
+Image          ROI    Mask                                Marker                      MAX_WAIT
+=============  =====  ==================================  ==========================  ========
+Block A        4 x 4  Block x = 0 to 2, y = 1             Equal to the mask           1
+Block B        5 x 3  Block x = 0 to 1, y = 0 to 2        Equal to the mask           1
+Block C        4 x 4  Block x = 1 to 3, y = 1 to 2        Equal to the mask           1
+Seeded column  4 x 4  200 in column x = 1, 100 elsewhere  100 at (0, 0), 0 elsewhere  1
+=============  =====  ==================================  ==========================  ========
+
 In revision B a thread that has lost four consecutive cycles at a bank wins
 in the next cycle over the sequencer and over the other threads. Among
 several such threads the lowest index wins. A starving thread never outranks a

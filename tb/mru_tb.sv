@@ -33,6 +33,13 @@ module mru_tb;
   real px_reset_min  = 5 * 25.0;
   real cfg_reset_min = 3 * 25.0;
 
+  // clk_px edges from the end of rst_px_n to roi_ready, with START taken
+  // during the histogram clear
+  localparam int READY_AFTER_RESET = 263;
+
+  // clk_cfg edges from the end of rst_cfg_n to cfg_ack, with cfg_req held
+  localparam int ACK_AFTER_RESET = 3;
+
   logic         clk_px      = 1'b0;
   logic         clk_cfg     = 1'b0;
   logic         rst_px_n    = 1'b1;
@@ -489,6 +496,8 @@ module mru_tb;
     cfg_read(ADDR_MAX_WAIT, read_max_wait);
     if ($isunknown(read_max_wait) || read_max_wait[31:16] !== 16'h0)
       `BENCH_ERROR(("%s: MAX_WAIT reads %h", job_name, read_max_wait))
+    if (job_pixels == 1 && read_max_wait !== 32'h0)
+      `BENCH_ERROR(("%s: MAX_WAIT reads %0d for a single pixel", job_name, read_max_wait))
     expect_register(ADDR_CYCLES, read_cycles, "CYCLES read again");
 
     // interrupt
@@ -597,9 +606,17 @@ module mru_tb;
   // Runs
   // ---------------------------------------------------------------------------
   task automatic test_workload();
+    logic [31:0] id;
+    int          bound;
+
     pt_valid_percent = 50;
+    cfg_read(ADDR_ID, id);
+    bound = id[7:0] >= 6 ? 36000 : 42000;
     run_case("workload");
     $display("FIGURE cycles %0d", measured_cycles);
+    if (measured_cycles > bound)
+      `BENCH_ERROR(("workload took %0d cycles with %0d threads, over the bound of %0d", measured_cycles,
+                    id[7:0], bound))
   endtask
 
   task automatic test_contention();
@@ -612,12 +629,28 @@ module mru_tb;
     $display("FIGURE cycles %0d", measured_cycles);
   endtask
 
+  task automatic expect_max_wait(input int expected);
+    if (read_max_wait !== 32'(expected))
+      `BENCH_ERROR(("%s: MAX_WAIT reads %0d, expected %0d", job_name, read_max_wait, expected))
+  endtask
+
   task automatic test_directed();
     run_case("plateau_row");
     run_case("plateau_col", 1'b0);
     run_case("scatter_runs");
     run_case("resolve_chain", 1'b0);
     run_case("chain");
+    run_case("saddle", 1'b0);
+
+    // images whose waits are fixed by their data
+    run_case("block_a");
+    expect_max_wait(1);
+    run_case("block_b", 1'b0);
+    expect_max_wait(1);
+    run_case("block_c");
+    expect_max_wait(1);
+    run_case("column_seed", 1'b0);
+    expect_max_wait(1);
   endtask
 
   task automatic test_random();
@@ -673,6 +706,8 @@ module mru_tb;
     expect_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
     expect_register(ADDR_CTRL, 32'h0, "CTRL");
     expect_register(ADDR_ID + 8'h3, value, "ID at byte offset 3");
+    expect_register(ADDR_CYCLES, 32'h0, "CYCLES after reset");
+    expect_register(ADDR_MAX_WAIT, 32'h0, "MAX_WAIT after reset");
 
     // ROI_SIZE fields
     cfg_write(ADDR_ROI_SIZE, 32'hFFFF_FFFF);
@@ -716,6 +751,8 @@ module mru_tb;
     expect_register(ADDR_ROI_SIZE, size_word(20, 12), "ROI_SIZE written while BUSY");
     cfg_write(ADDR_CTRL, 32'h1);
     expect_register(ADDR_STATUS, STATUS_BUSY, "STATUS after START while BUSY");
+    expect_register(ADDR_CYCLES, 32'h0, "CYCLES while BUSY");
+    expect_register(ADDR_MAX_WAIT, 32'h0, "MAX_WAIT while BUSY");
     while (res_count < job_pixels / 2 && job_active)
       @(posedge clk_cfg);
     cfg_write(ADDR_CTRL, 32'h1);
@@ -876,6 +913,32 @@ module mru_tb;
     end
     start_job();
     finish_job(1'b1);
+
+    // roi_ready after the release, with START accepted during the clear
+    random_case("release", 6, 5);
+    for (int round = 0; round < 2; round++) begin
+      int edges = 0;
+
+      @(posedge clk_px);
+      #(3.3 + 2.1 * round);
+      pulse_px_reset(px_reset_min + cfg_period * round);
+      fork
+        while (roi_ready !== 1'b1) begin
+          @(posedge clk_px);
+          #(0.1);
+          edges++;
+        end
+        begin
+          repeat (8) @(posedge clk_cfg);
+          cfg_write(ADDR_IRQ_ENABLE, 32'h1);
+          start_job();
+        end
+      join
+      $display("roi_ready rose at clk_px edge %0d after rst_px_n", edges);
+      if (edges != READY_AFTER_RESET)
+        `BENCH_ERROR(("roi_ready rose at clk_px edge %0d after rst_px_n, expected %0d", edges, READY_AFTER_RESET))
+      finish_job(1'b1);
+    end
   endtask
 
   // A clk_cfg reset leaves the job running, clears the control registers
@@ -911,6 +974,67 @@ module mru_tb;
       finish_job(1'b0, 1'b0);
       if (irq_done !== 1'b0)
         `BENCH_ERROR(("irq_done after a job that ran through rst_cfg_n"))
+    end
+
+    // an access requested throughout the reset is acknowledged at a fixed edge
+    for (int round = 0; round < 2; round++) begin
+      int edges = 0;
+
+      @(posedge clk_cfg);
+      #(4.1 + 6.3 * round);
+      fork
+        pulse_cfg_reset(cfg_reset_min + cfg_period * round);
+        begin
+          #(cfg_period / 2.0);
+          cfg_req  = 1'b1;
+          cfg_we   = 1'b0;
+          cfg_addr = ADDR_ID;
+        end
+      join
+      while (cfg_ack !== 1'b1 && edges < 16) begin
+        @(posedge clk_cfg);
+        #(0.1);
+        edges++;
+      end
+      cfg_req = 1'b0;
+      $display("cfg_ack rose at clk_cfg edge %0d after rst_cfg_n", edges);
+      if (edges != ACK_AFTER_RESET || cfg_rdata[31:16] !== 16'h4D52)
+        `BENCH_ERROR(("first access after rst_cfg_n: cfg_ack rose at clk_cfg edge %0d, expected %0d, data %h",
+                      edges, ACK_AFTER_RESET, cfg_rdata))
+      @(posedge clk_cfg);
+    end
+
+    // test_mode bypasses the synchronizer, so the access is taken at the
+    // first edge after the release
+    begin
+      int          edges = 0;
+      logic [31:0] data;
+
+      @(posedge clk_cfg);
+      #(5.2);
+      test_mode = 1'b1;
+      fork
+        pulse_cfg_reset(cfg_reset_min);
+        begin
+          #(cfg_period / 2.0);
+          cfg_req  = 1'b1;
+          cfg_we   = 1'b0;
+          cfg_addr = ADDR_ID;
+        end
+      join
+      while (cfg_ack !== 1'b1 && edges < 16) begin
+        @(posedge clk_cfg);
+        #(0.1);
+        edges++;
+      end
+      data    = cfg_rdata;
+      cfg_req = 1'b0;
+      @(posedge clk_cfg);
+      #(5.2);
+      test_mode = 1'b0;
+      if (edges != 1 || data[31:16] !== 16'h4D52)
+        `BENCH_ERROR(("first access after rst_cfg_n with test_mode: cfg_ack rose at clk_cfg edge %0d, data %h",
+                      edges, data))
     end
 
     // rst_cfg_n in each cycle of the start handshake

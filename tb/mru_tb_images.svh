@@ -190,6 +190,38 @@ function automatic void make_small_a(string name);
   set_pixel(5, 9, 8'd200, 8'd150);
 endfunction
 
+// A block of level 200 on a background of 0, with marker equal to mask, so
+// no pixel is linked and the only waits are sequencer reads behind union
+// writes.
+function automatic void make_block(string name, int width, int height, int left, int top, int block_width,
+                                   int block_height);
+  new_image(name, width, height);
+  for (int y = top; y < top + block_height; y++)
+    for (int x = left; x < left + block_width; x++)
+      set_pixel(x, y, 8'd200, 8'd200);
+endfunction
+
+// Column 1 raised to 200 over a plateau of 100 seeded at (0, 0)
+function automatic void make_column_seed(string name);
+  new_image(name, 4, 4);
+  for (int y = 0; y < image_height; y++)
+    for (int x = 0; x < image_width; x++)
+      set_pixel(x, y, x == 1 ? 8'd200 : 8'd100, 8'd0);
+  set_pixel(0, 0, 8'd100, 8'd100);
+endfunction
+
+// The centre links three roots that touch no other, north, south-west and
+// south-east, and the last one must still rise to the north one's value.
+function automatic void make_saddle(string name);
+  new_image(name, 3, 3);
+  for (int i = 0; i < image_width * image_height; i++)
+    image_data[i] = {8'd5, 8'd0};
+  set_pixel(1, 0, 8'd200, 8'd120);
+  set_pixel(1, 1, 8'd150, 8'd0);
+  set_pixel(0, 2, 8'd190, 8'd60);
+  set_pixel(2, 2, 8'd180, 8'd50);
+endfunction
+
 function automatic void make_random(string name, int width, int height);
   int style  = random_range(0, 3);
   int spread = random_range(1, 255);
@@ -224,6 +256,11 @@ function automatic void make_named(string name);
     "scatter_runs":  make_scatter_runs(name);
     "resolve_chain": make_resolve_chain(name);
     "small_a":       make_small_a(name);
+    "block_a":       make_block(name, 4, 4, 0, 1, 3, 1);
+    "block_b":       make_block(name, 5, 3, 0, 0, 2, 3);
+    "block_c":       make_block(name, 4, 4, 1, 1, 3, 2);
+    "column_seed":   make_column_seed(name);
+    "saddle":        make_saddle(name);
     default:         make_random(name, random_range(1, 64), random_range(1, 64));
   endcase
 endfunction
