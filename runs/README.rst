@@ -14,4 +14,5 @@ Run        Commit    Stage reached   WNS (ns)  TNS (ns)  Hold      Overflow  DRC
 synth-0    587ff27   synthesis       --        --        --        --        --     --           ``synth-0.rst``
 bench-1    587ff27   RTL bench       --        --        --        --        --     --           ``bench-1.rst``
 place-1    8bf0e75   placement       +1.42     0.00      +0.39     28 (est)  --     480,000      ``place-1.rst``
+mutants-1  479bb2b   RTL bench       --        --        --        --        --     --           ``mutants-1.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
