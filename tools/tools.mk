@@ -29,6 +29,14 @@ LAYOUT_EXE = $(LAYPNR)
 # $(call layout_script,SCRIPT)
 layout_script = $(LAYPNR) -exit $(1)
 
+# Options of the layout tool's own tree builder, which flow/config.mk adds to
+# CTS_ARGS. Left to itself it trades skew for slack, and the registers behind
+# clock gates came out up to 180 ps late once routed. Balanced without regard
+# to timing and bounded at 70 ps, the routed tree met the 150 ps skew target
+# within the 1.7 ns insertion target. With timing in view, a bound of 50 ps
+# met the skew target but took insertion delay to 1.86 ns.
+export LAYOUT_CTS_OPTIONS = -max_skew 0.07 -no_timing
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
