@@ -112,3 +112,85 @@ equiv: $(PLACED)
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_DIR)/in/stages
 	$(call prove_job,tools/equiv.yaml.in,$(EQUIV_DIR)/job.yaml)
 	cd $(EQUIV_DIR) && $(call prove,job.yaml)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_FILES   = flow/sram_clock_off.tcl flow/post_cts.tcl
+ROUTE_FILES = flow/layers.tcl flow/grt_layers.tcl flow/post_grt.tcl
+CLOCK_TREE  = $(RESULTS)/4_cts.def
+GLOBAL      = $(RESULTS)/5_1_grt.def
+ROUTED      = $(RESULTS)/5_route.def
+FINAL_GDS   = $(RESULTS)/6_final.gds
+
+.PHONY: cts grt route final gds signoff-run clock-report
+
+cts: $(CLOCK_TREE)
+
+$(CLOCK_TREE): $(PLACED) $(CTS_FILES)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-cts
+	$(call save_def,4_cts)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route without overflow whose
+# setup slack is within GRT_WNS_FLOOR (ns) of closure.
+GRT_WNS_FLOOR ?= -0.10
+
+grt: $(GLOBAL)
+
+$(GLOBAL): $(CLOCK_TREE) $(ROUTE_FILES)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	@! sed -n '/^post_grt: full route/,$$p' $(LOGS)/5_1_grt.log | grep 'GRT-9010' \
+	  || (echo "global route ends with overflow"; rm -f $(RESULTS)/5_1_grt.odb; exit 1)
+	@sed -n '/^post_grt: full route/,$$p' $(LOGS)/5_1_grt.log | awk '/^wns max/ { wns = $$3 } \
+	  END { if (wns == "" || wns < $(GRT_WNS_FLOOR)) { print "global route setup slack " wns " is below $(GRT_WNS_FLOOR)"; exit 1 } }' \
+	  || (rm -f $(RESULTS)/5_1_grt.odb; exit 1)
+	$(call save_def,5_1_grt)
+
+route: $(ROUTED)
+
+$(ROUTED): $(GLOBAL)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route
+	$(call save_def,5_2_route)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_def,5_route)
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+final gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED)
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# ----------------------------------------------------------------------------
+# Clock tree and layer checks of the routed block
+# ----------------------------------------------------------------------------
+
+clock-report: $(ROUTED)
+	mkdir -p $(FLOW_OUT)/reports
+	ROUTED_DEF=$(ROUTED) openroad -no_init -exit scripts/check_clock_tree.tcl \
+	  > $(FLOW_OUT)/reports/check_clock_tree.log 2>&1 \
+	  || (grep -E 'FAIL|Error' $(FLOW_OUT)/reports/check_clock_tree.log; exit 1)
+	grep -E '^(clock|leaf|sram|slots|check_clock_tree)' $(FLOW_OUT)/reports/check_clock_tree.log
+	ROUTED_DEF=$(ROUTED) openroad -no_init -exit scripts/check_macro_layers.tcl \
+	  > $(FLOW_OUT)/reports/check_macro_layers.log 2>&1 \
+	  || (grep -E 'FAIL|Error' $(FLOW_OUT)/reports/check_macro_layers.log; exit 1)
+	grep -E '^check_macro_layers' $(FLOW_OUT)/reports/check_macro_layers.log
+
+# ----------------------------------------------------------------------------
+# Sign-off of the final block
+# ----------------------------------------------------------------------------
+
+signoff-run: $(FINAL_GDS)
+	signoff run signoff/mru.toml

@@ -70,3 +70,40 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/reserve.tcl
 # Leaves of 6 sinks leave 2 of the Liberty's 8 free for revision B's flops.
 export CTS_CLUSTER_SIZE       = 6
 export CTS_CLUSTER_DIAMETER   = 60
+
+# The skew bound and the balancing without regard to timing are options of
+# the layout tool (tools/tools.mk).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                                $(LAYOUT_CTS_OPTIONS)
+export PRE_CTS_TCL            = $(FLOW_DIR)/sram_clock_off.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export BLOCK_SDC              = $(SDC_FILE)
+
+# Port budgets follow the tree, so timing is repaired only once the
+# constraints are read again behind it.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Hold into the SRAMs needs margin beyond the estimate of the routed wires.
+export HOLD_SLACK_MARGIN      = 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Decap cells break the kit's rule M1.b, so rows are filled with plain fill.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

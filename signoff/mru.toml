@@ -2,13 +2,18 @@
 # mru.toml           Sign-off configuration of the reconstruction unit
 # ----------------------------------------------------------------------------
 
-include = "signoff/mru.limits.toml"
-design  = "design.json"
+include  = "signoff/mru.limits.toml"
+design   = "design.json"
+patience = 2
+
+# A copy of a flow's output folder can be judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/mru.v"
-def   = "build/flow/orfs/results/ihp-sg13g2/mru/base/6_final.def"
-gds   = "build/flow/orfs/results/ihp-sg13g2/mru/base/6_final.gds"
+synth = "$flow/synth/mru.v"
+def   = "$flow/orfs/results/ihp-sg13g2/mru/base/6_final.def"
+gds   = "$flow/orfs/results/ihp-sg13g2/mru/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -34,6 +39,96 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The block is over 10,000 cells, so the release leaves the kit's extra rules
+# out, and so does every run.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The supply pins are the TopMetal2 straps, which run east to west across the
+# block. The top level continues them at the block edges, so each strap is fed
+# at both of its ends.
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["TopMetal2", 16.0, 1464.12], ["TopMetal2", 2209.0, 1464.12],
+  ["TopMetal2", 16.0, 1413.72], ["TopMetal2", 2209.0, 1413.72],
+  ["TopMetal2", 16.0, 1363.32], ["TopMetal2", 2209.0, 1363.32],
+  ["TopMetal2", 16.0, 1312.92], ["TopMetal2", 2209.0, 1312.92],
+  ["TopMetal2", 16.0, 1262.52], ["TopMetal2", 2209.0, 1262.52],
+  ["TopMetal2", 16.0, 1212.12], ["TopMetal2", 2209.0, 1212.12],
+  ["TopMetal2", 16.0, 1161.72], ["TopMetal2", 2209.0, 1161.72],
+  ["TopMetal2", 16.0, 1111.32], ["TopMetal2", 2209.0, 1111.32],
+  ["TopMetal2", 16.0, 1060.92], ["TopMetal2", 2209.0, 1060.92],
+  ["TopMetal2", 16.0, 1010.52], ["TopMetal2", 2209.0, 1010.52],
+  ["TopMetal2", 16.0, 960.12], ["TopMetal2", 2209.0, 960.12],
+  ["TopMetal2", 16.0, 909.72], ["TopMetal2", 2209.0, 909.72],
+  ["TopMetal2", 16.0, 859.32], ["TopMetal2", 2209.0, 859.32],
+  ["TopMetal2", 16.0, 808.92], ["TopMetal2", 2209.0, 808.92],
+  ["TopMetal2", 16.0, 758.52], ["TopMetal2", 2209.0, 758.52],
+  ["TopMetal2", 16.0, 708.12], ["TopMetal2", 2209.0, 708.12],
+  ["TopMetal2", 16.0, 657.72], ["TopMetal2", 2209.0, 657.72],
+  ["TopMetal2", 16.0, 607.32], ["TopMetal2", 2209.0, 607.32],
+  ["TopMetal2", 16.0, 556.92], ["TopMetal2", 2209.0, 556.92],
+  ["TopMetal2", 16.0, 506.52], ["TopMetal2", 2209.0, 506.52],
+  ["TopMetal2", 16.0, 456.12], ["TopMetal2", 2209.0, 456.12],
+  ["TopMetal2", 16.0, 405.72], ["TopMetal2", 2209.0, 405.72],
+  ["TopMetal2", 16.0, 355.32], ["TopMetal2", 2209.0, 355.32],
+  ["TopMetal2", 16.0, 304.92], ["TopMetal2", 2209.0, 304.92],
+  ["TopMetal2", 16.0, 254.52], ["TopMetal2", 2209.0, 254.52],
+  ["TopMetal2", 16.0, 204.12], ["TopMetal2", 2209.0, 204.12],
+  ["TopMetal2", 16.0, 153.72], ["TopMetal2", 2209.0, 153.72],
+  ["TopMetal2", 16.0, 103.32], ["TopMetal2", 2209.0, 103.32],
+  ["TopMetal2", 16.0, 52.92], ["TopMetal2", 2209.0, 52.92],
+]
+sources.VSS = [
+  ["TopMetal2", 16.0, 1438.92], ["TopMetal2", 2209.0, 1438.92],
+  ["TopMetal2", 16.0, 1388.52], ["TopMetal2", 2209.0, 1388.52],
+  ["TopMetal2", 16.0, 1338.12], ["TopMetal2", 2209.0, 1338.12],
+  ["TopMetal2", 16.0, 1287.72], ["TopMetal2", 2209.0, 1287.72],
+  ["TopMetal2", 16.0, 1237.32], ["TopMetal2", 2209.0, 1237.32],
+  ["TopMetal2", 16.0, 1186.92], ["TopMetal2", 2209.0, 1186.92],
+  ["TopMetal2", 16.0, 1136.52], ["TopMetal2", 2209.0, 1136.52],
+  ["TopMetal2", 16.0, 1086.12], ["TopMetal2", 2209.0, 1086.12],
+  ["TopMetal2", 16.0, 1035.72], ["TopMetal2", 2209.0, 1035.72],
+  ["TopMetal2", 16.0, 985.32], ["TopMetal2", 2209.0, 985.32],
+  ["TopMetal2", 16.0, 934.92], ["TopMetal2", 2209.0, 934.92],
+  ["TopMetal2", 16.0, 884.52], ["TopMetal2", 2209.0, 884.52],
+  ["TopMetal2", 16.0, 834.12], ["TopMetal2", 2209.0, 834.12],
+  ["TopMetal2", 16.0, 783.72], ["TopMetal2", 2209.0, 783.72],
+  ["TopMetal2", 16.0, 733.32], ["TopMetal2", 2209.0, 733.32],
+  ["TopMetal2", 16.0, 682.92], ["TopMetal2", 2209.0, 682.92],
+  ["TopMetal2", 16.0, 632.52], ["TopMetal2", 2209.0, 632.52],
+  ["TopMetal2", 16.0, 582.12], ["TopMetal2", 2209.0, 582.12],
+  ["TopMetal2", 16.0, 531.72], ["TopMetal2", 2209.0, 531.72],
+  ["TopMetal2", 16.0, 481.32], ["TopMetal2", 2209.0, 481.32],
+  ["TopMetal2", 16.0, 430.92], ["TopMetal2", 2209.0, 430.92],
+  ["TopMetal2", 16.0, 380.52], ["TopMetal2", 2209.0, 380.52],
+  ["TopMetal2", 16.0, 330.12], ["TopMetal2", 2209.0, 330.12],
+  ["TopMetal2", 16.0, 279.72], ["TopMetal2", 2209.0, 279.72],
+  ["TopMetal2", 16.0, 229.32], ["TopMetal2", 2209.0, 229.32],
+  ["TopMetal2", 16.0, 178.92], ["TopMetal2", 2209.0, 178.92],
+  ["TopMetal2", 16.0, 128.52], ["TopMetal2", 2209.0, 128.52],
+  ["TopMetal2", 16.0, 78.12], ["TopMetal2", 2209.0, 78.12],
+  ["TopMetal2", 16.0, 27.72], ["TopMetal2", 2209.0, 27.72],
+]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "registers are word aligned, so the two low address bits are ignored, and no register holds write data in bits 6, 7 or 14 to 31"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -80,3 +175,32 @@ reason = "ROI size, held while busy and loaded when the synchronized start is ta
 scheme = "qualified"
 from   = ["u_ctrl.snapshot_cycles", "u_ctrl.snapshot_max_wait"]
 reason = "job snapshot, held while done and read only while the synchronized done is high"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "mru_bank_port"
+text   = ["end else if (union_wait != 16'hffff) begin"]
+reason = "a union write waits only while ext requests, and the phase units never request during union-find"
+
+[[coverage.exclude]]
+module = "mru_bank_port"
+text   = ["end else if (seq_wait != 16'hffff) begin"]
+reason = "union-find of a full ROI lasts far fewer than 65,535 cycles, so a sequencer wait never saturates"
+
+[[coverage.exclude]]
+module = "mru_find_thread"
+text   = ["end else if (wait_count != 16'hffff) begin"]
+reason = "union-find of a full ROI lasts far fewer than 65,535 cycles, and threads request only during it, so a thread wait never saturates"
+
+[[coverage.exclude]]
+module = "mru_find_thread"
+text   = ["default: begin"]
+reason = "the state register holds only the six encoded states after reset"
+
+[[coverage.exclude]]
+module = "mru_ctrl"
+text   = ["default: begin"]
+reason = "the state register holds only the nine encoded states after reset"

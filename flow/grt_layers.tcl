@@ -1,0 +1,12 @@
+# ============================================================================
+# grt_layers.tcl : global route capacity for the routing stage
+# ============================================================================
+
+# Placement keeps the tighter adjustments of the floorplan. At routing these
+# left gcell edges over capacity at the mouth of the channel east of the sort
+# memory, through which the centre band reaches the north bank ports, so the
+# router is given most of the tracks on every layer.
+set_global_routing_layer_adjustment Metal2 0.10
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.00
+set_global_routing_layer_adjustment Metal5 0.00

@@ -1,0 +1,255 @@
+# ============================================================================
+# post_cts.tcl : SRAM clocks, port budgets and repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# Registers that take an SRAM's read data, found within three cells of its
+# output pins.
+proc capture_registers {macro} {
+  set found {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst findITerm CLK] ne "NULL" && ![string match *gcp* [[$inst getMaster] getName]]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [dict values $found]
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isClocked]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# True where no clock gate stands between the net and the clock port.
+proc ungated {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match *gcp* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  return 0
+}
+
+# Clock arrival at a pin, midway between early and late.
+proc clock_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+# Drivers of register clock pins with no clock gate above them.
+proc ungated_leaves {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set found {}
+  foreach leaf [dict values $leaves] {
+    set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    if {$input ne "" && [$input getNet] ne "NULL" && [ungated [$input getNet]]} {
+      lappend found $leaf
+    }
+  }
+  return $found
+}
+
+# Each SRAM gets a leaf buffer of its own, a copy of the leaf buffer that
+# clocks most of its capture registers and driven from the same net, so that
+# both leaves see the same stage delay. A leaf of its own keeps the register
+# leaves at their planned sink count.
+set sram_reach [expr {round(300.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set hung 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] eq "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} continue
+
+  set leaves {}
+  foreach register [capture_registers $macro] {
+    set net [[$register findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict incr leaves [[$driver getInst] getName]
+    }
+  }
+  set chosen ""
+  foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
+    set leaf [$block findInst $name]
+    set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    if {[$input getNet] ne "NULL" && [sink_count [$input getNet]] < 8 && [ungated [$input getNet]]} {
+      set chosen $leaf
+      break
+    }
+  }
+
+  # Capture registers behind clock gates leave an ungated leaf near the pin
+  # whose registers are clocked closest to them.
+  if {$chosen eq ""} {
+    set times [lmap register [capture_registers $macro] { clock_arrival [$register findITerm CLK] }]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set box [[lindex $pins 0] getBBox]
+    set best ""
+    foreach leaf [ungated_leaves] {
+      set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+      if {[sink_count [$input getNet]] >= 8} continue
+      lassign [$leaf getLocation] x y
+      if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $sram_reach} continue
+      set output [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      set sink [lindex [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }] 0]
+      set gap [expr {abs([clock_arrival $sink] - $target)}]
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+        set chosen $leaf
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "post_cts: no leaf with room for the clock of [$macro getName]"
+  }
+
+  set buffer [odb::dbInst_create $block [$chosen getMaster] "sram_clock_buffer_$hung"]
+  set net [odb::dbNet_create $block "sram_clock_$hung"]
+  $net setSigType CLOCK
+  foreach iterm [$chosen getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      [$buffer findITerm $pin] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$buffer findITerm $pin] connect $net
+    }
+  }
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set box [[lindex $pins 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: [$macro getName] clocked by [$buffer getName] beside [$chosen getName]"
+  incr hung
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The scan chains are stitched after the port buffers were placed, so scan
+# inputs reach the first flops directly, and a scan output shares the last
+# flop's net with logic. Each such port gets a buffer of its own.
+proc is_repeater {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [regexp {^sg13g2_(buf|inv|dlygate|antenna)} $master]
+}
+
+set port_master [$db findMaster sg13g2_buf_2]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  if {[llength [$net getBTerms]] != 1} continue
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {$input ? ![is_repeater $iterm] : ([$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]])} {
+      set bare 1
+    }
+  }
+  if {$input && [sink_count $net] == 0} continue
+  if {!$bare} continue
+
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$buffered"]
+  set inner [odb::dbNet_create $block "port_net_$buffered"]
+  if {$input} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "post_cts: $buffered ports buffered"
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+
+# The flow leaves the test ports free, so that scan shift paths get hold
+# repair too. The sign-off modes hold them by case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
