@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 BUILD       ?= build
 CONFIG      := signoff/mru.toml
 
-.PHONY: all ci bench model cases cases-check docs clean
+.PHONY: all ci bench signoff hop-slack model cases cases-check docs clean
 
 all: place
 
@@ -43,6 +43,25 @@ docs:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# The whole sign-off: the block to GDS, the own checks of the routed block,
+# then every check of the sign-off command. Every step runs, and the target
+# fails if any of them failed.
+signoff: gds
+	status=0; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) hop-slack || status=1; \
+	$(MAKE) scan-shift four-state CHECK_STAGE=6_final CHECK_OUT=$(FLOW_OUT)/checks_final || status=1; \
+	signoff run $(CONFIG) -j 8 || status=1; \
+	exit $$status
+
+# Revision B's reserve on cycle 1 of the find hop
+hop-slack: $(FINAL_GDS)
+	mkdir -p $(FLOW_OUT)/reports
+	ROUTED_DEF=$(RESULTS)/6_final.def ROUTED_SPEF=$(RESULTS)/6_final.spef FUNC_SDC=$(FUNC_SDC) \
+	  openroad -no_init -exit scripts/hop_slack.tcl > $(FLOW_OUT)/reports/hop_slack.log 2>&1 \
+	  || (grep -E 'FAIL|Error' $(FLOW_OUT)/reports/hop_slack.log; exit 1)
+	grep -E '^hop_slack' $(FLOW_OUT)/reports/hop_slack.log
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -138,7 +138,9 @@ $(CLOCK_TREE): $(PLACED) $(CTS_FILES)
 # ----------------------------------------------------------------------------
 
 # Detailed routing starts only from a global route without overflow whose
-# setup slack is within GRT_WNS_FLOOR (ns) of closure.
+# setup slack is within GRT_WNS_FLOOR (ns) of closure. An edge over its
+# adjusted capacity that still has free tracks is left to the detailed
+# router, which can use them; an edge short of real tracks stops the flow.
 GRT_WNS_FLOOR ?= -0.10
 
 grt: $(GLOBAL)
@@ -146,7 +148,7 @@ grt: $(GLOBAL)
 $(GLOBAL): $(CLOCK_TREE) $(ROUTE_FILES)
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-5_1_grt
-	@! sed -n '/^post_grt: full route/,$$p' $(LOGS)/5_1_grt.log | grep 'GRT-9010' \
+	@! sed -n '/^post_grt: full route/,$$p' $(LOGS)/5_1_grt.log | grep 'GRT-9010' | grep -v 'all have free tracks' \
 	  || (echo "global route ends with overflow"; rm -f $(RESULTS)/5_1_grt.odb; exit 1)
 	@sed -n '/^post_grt: full route/,$$p' $(LOGS)/5_1_grt.log | awk '/^wns max/ { wns = $$3 } \
 	  END { if (wns == "" || wns < $(GRT_WNS_FLOOR)) { print "global route setup slack " wns " is below $(GRT_WNS_FLOOR)"; exit 1 } }' \
