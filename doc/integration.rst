@@ -11,7 +11,7 @@ MRU Integration Notes
 ========
 
 The MRU is a hard block of one flat level (``mru``), with a core of about
-2,050 x 1,360 um (est., fixed at RTL freeze) in IHP SG13G2. It contains ten
+2,176.32 x 1,459.08 um (fixed at RTL freeze) in IHP SG13G2. It contains ten
 SRAM macros and about 30,000 standard cells (est.), and it is closed at
 100 MHz at the slow corner. The ISP's 137-bit write bus to the frame-buffer
 controller crosses the block from west to east through two register stages.

@@ -25,8 +25,8 @@ in the MRU Interface Specification.
 
 The block is one flat level (``mru``) in IHP SG13G2, closed at 100 MHz on
 ``clk_px`` at the slow corner (1.08 V, 125 C) with 5% OCV. The two parameters
-below set its size. Values marked *est.* in this document are planned and
-will be replaced by the run that measures them.
+below set its size. Values marked *est.* in this document are planned, and
+measured values name the run that gave them (see the run records).
 
 .. list-table::
    :header-rows: 1
@@ -37,15 +37,16 @@ will be replaced by the run that measures them.
      - Legal
      - Meaning
    * - ``NUM_THREADS``
-     - 6 (est.)
+     - 4
      - 4 to 8
-     - Find threads. Set after the first synthesis to come nearest 30,000
-       cells.
+     - Find threads. Four came nearest 30,000 cells in the first synthesis
+       (29,356 cells, run synth-0).
    * - ``WINDOW``
-     - 4 (est.)
+     - 4
      - 1 to 8
-     - Pixels in flight in the union-find pipeline. Fixed after the model's
-       access statistics.
+     - Pixels in flight in the union-find pipeline. With neighbour pruning
+       the model gives 14,233 union-find cycles on the workload at 4, and
+       the whole job meets its bound with 9% to spare (run bench-1).
 
 2  Algorithm
 ============
@@ -539,7 +540,8 @@ first job.
 --------------
 
 The core is sized at 50% utilization, counting the macros and the standard
-cells of the scan netlist, at about 1.5:1. The table derives it.
+cells of the scan netlist, at about 1.5:1. The table derives it from the
+scan netlist of the frozen RTL at the floorplan stage (run route-2).
 
 ===================================  ================
 Item                                 Area
@@ -547,14 +549,16 @@ Item                                 Area
 Node store, 8 x 79,720 um2           0.638 mm2
 Sorted indices                       0.264 mm2
 Histogram                            0.058 mm2
-Macros                               0.960 mm2
-Standard cells (est.)                0.45 mm2
-Total at 50% utilization             2.82 mm2
-Core, 2,050 x 1,360 um (1.51:1)      2.79 mm2 (50.5%)
+Macros                               0.959 mm2
+Standard cells of the scan netlist   0.574 mm2
+Total                                1.533 mm2
+Core at 50%                          3.066 mm2
 ===================================  ================
 
-The outline is fixed at RTL freeze. If the first synthesis moves the cell
-area by more than 10%, the core is resized from this table before then.
+The core is 4,470 sites by 378 rows, 2,145.60 x 1,428.84 um (1.50:1, 3.066
+mm2), which holds the total at 50.0%. The die adds a 15.36 um margin east
+and west and a 15.12 um margin north and south, 2,176.32 x 1,459.08 um. The
+outline is fixed from RTL freeze on.
 
 7.2  Macro placement
 --------------------
@@ -563,18 +567,15 @@ The node banks form two rows, flush with the north and south core edges. The
 north row (N0 to N3) is placed unmirrored, so that its pins face south, and
 the south row (N4 to N7) is mirrored about the x axis, so that its pins face
 north. Bank k faces bank k + 4 across the centre band. Four macros of
-416.64 um with three 40 um channels make a row 1,786.56 um long, placed flush
-with the east edge. That leaves 263.44 um at the west end, of which a 40 um
-channel separates the rows from an IO column 223.44 um wide.
+416.64 um with three 60 um channels make a row 1,846.56 um long, placed flush
+with the east edge. That leaves an IO column of 299.04 um at the west end.
 
-The centre band is 1,360 - 2 x 191.34 = 977.32 um high. The sorted-index
+The centre band is 1,428.84 - 2 x 191.34 = 1,046.16 um high. The sorted-index
 macro is placed below the north row at the west end of the band with its
 pins facing south, and the histogram above the south row with its pins facing
-north. With 40 um channels to the banks, 423.89 um remain between them for the
-loader and the sorter. The bank ports sit in front of their macros' pins, and
-the sequencer, threads and union unit in the middle of the band. The longest
-thread-to-bank wire is then about 0.7 mm across and 0.5 mm down, about
-1.2 mm.
+north. The bank ports sit in front of their macros' pins, and the sequencer,
+threads and union unit in the middle of the band. The longest thread-to-bank
+wire is then about 0.7 mm across and 0.5 mm down, about 1.2 mm.
 
 The first floorplan is sketched below.
 
@@ -602,14 +603,14 @@ sit in the IO column, and the east pins sit in the centre band. The pin count
 of each edge is checked against its space below, with vertical pins on Metal2
 and horizontal pins on Metal3.
 
-=====  =====  ==================  ===============  ==============
-Edge   Pins   Pitch               Length needed    Length free
-=====  =====  ==================  ===============  ==============
-North  96     1.92 um (4 tracks)  184 um           223 um
-South  29     1.92 um             56 um            223 um
-West   138    1.68 um (4 tracks)  232 um           1,360 um
-East   137    1.68 um             230 um           977 um
-=====  =====  ==================  ===============  ==============
+=====  =====  ========  ===============  ==============
+Edge   Pins   Pitch     Length needed    Length free
+=====  =====  ========  ===============  ==============
+North  96     2.40 um   233 um           299 um
+South  29     2.40 um   72 um            299 um
+West   138    2.52 um   350 um           1,459 um
+East   137    2.52 um   350 um           1,046 um
+=====  =====  ========  ===============  ==============
 
 The pin order is given in the MRU Integration Notes.
 
@@ -664,8 +665,9 @@ with its figure in the run record.
 clock pins are leaves of the register tree, balanced with their bank-port
 registers within 100 ps. The tree is sized as follows:
 
-* About 2,800 sinks (est.) need four buffer levels at a fanout of 8, because
-  8^3 = 512 is too few and 8^4 = 4,096 is enough.
+* The plan counted about 2,800 sinks. The scan netlist has 5,165 registers
+  on clk_px and 11 SRAM clock pins (run route-2), which need five buffer
+  levels at leaves of six, because 6^4 = 1,296 is too few.
 * The farthest bank clock pin is about 2.5 mm from the clock pin.
 * Stage delays at the slow corner give 1.35 to 1.6 ns, so the insertion target
   is 1.7 ns.
@@ -695,7 +697,12 @@ Pass-through out       clk_px      5.0 ns   4.7 ns
 Register port, irq     clk_cfg     12 ns    12.7 ns
 =====================  ==========  =======  ======================
 
-Port registers sit within 150 um of their pins.
+Port registers are meant to sit within 150 um of their pins. The
+pass-through stages do not yet: held in regions beside the west and east
+pins, they took the register skew to 297 ps, because the east stage's clock
+gate and 137 flops form a gated branch 2.1 mm from the clock pin. They are
+placed freely for now, and the east stage's outputs cross the centre band to
+the east pins (run route-2).
 
 9.3  Hop budget
 ---------------
@@ -741,23 +748,33 @@ The base layout keeps these reserves:
 The guard follows the priority rule of section 5.3. On the contention image
 revision B must hold every bank wait to 12 cycles or less.
 
-11  Size Estimate
-=================
+11  Size
+========
 
-The cell estimate at 6 threads is given per unit below.
+The plan estimated 21,000 cells before buffering and 26,000 after at 6
+threads. The first synthesis at 4 threads, with the units kept apart, gave
+the counts below (run place-1). The sequencer and the union unit are larger
+than planned, because the window holds every neighbour candidate of four
+pixels and the union unit's table holds five retirements with their linked
+roots.
 
-===========================  ================
-Unit                         Cells (est.)
-===========================  ================
-Find threads                 4,000
-Bank ports                   4,000
-Return muxes                 1,500
-Sequencer                    2,500
-Union unit                   3,000
-Other units                  6,000
-Before buffering             21,000
-After buffering              26,000
-===========================  ================
+===========================  ======  ========
+Unit                         Copies  Cells
+===========================  ======  ========
+Sequencer                    1       9,320
+Union unit                   1       6,139
+Bank ports                   8       5,217
+Find threads                 4       3,139
+Resolve                      1       2,449
+Top level (buses, crossbar)  1       1,153
+Sorter                       1       894
+Loader                       1       612
+Output                       1       606
+Phase control                1       438
+Pass-through                 1       276
+Register file                1       199
+Total                                30,442
+===========================  ======  ========
 
-About 2,800 flops become scan flops. The first synthesis gives the real count,
-and ``NUM_THREADS`` is then set between 4 and 8 to come nearest 30,000 cells.
+The flat synthesis of the same RTL has 29,455 cells, 5,224 of them
+registers, and every register becomes a scan flop.

@@ -2,9 +2,11 @@
 Run table
 =========
 
-Each row is one run that decided something. Slack figures are at the slow
-corner (1.08 V, 125 C) with 5% OCV and 300 ps setup uncertainty; before the
-clock tree they use ideal clocks. Area is the standard-cell area reported by
+Each row is one run that decided something. Setup slack is at the slow
+corner (1.08 V, 125 C) and hold slack at the fast corner, with 5% OCV and
+300 ps setup uncertainty; before the clock tree they use ideal clocks.
+runs/signoff.csv holds the recorded figures of the last whole sign-off run,
+written by the sign-off command. Area is the standard-cell area reported by
 the run. A dash marks a figure that the stage does not produce. Each run has a
 short record beside this file.
 
@@ -15,4 +17,6 @@ synth-0    587ff27   synthesis       --        --        --        --        -- 
 bench-1    587ff27   RTL bench       --        --        --        --        --     --           ``bench-1.rst``
 place-1    8bf0e75   placement       +1.42     0.00      +0.39     28 (est)  --     480,000      ``place-1.rst``
 mutants-1  479bb2b   RTL bench       --        --        --        --        --     --           ``mutants-1.rst``
+route-1    e3192af   sign-off        +1.357    0.00      +0.023    0         0      612,696      ``route-1.rst``
+route-2    d2a6a28   sign-off        +1.327    0.00      +0.054    0         0      613,674      ``route-2.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
