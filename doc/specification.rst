@@ -558,7 +558,8 @@ Core at 50%                          3.066 mm2
 The core is 4,470 sites by 378 rows, 2,145.60 x 1,428.84 um (1.50:1, 3.066
 mm2), which holds the total at 50.0%. The die adds a 15.36 um margin east
 and west and a 15.12 um margin north and south, 2,176.32 x 1,459.08 um. The
-outline is fixed from RTL freeze on.
+RTL is frozen, and the outline with it; a later RTL change needs a reason
+from a report, a review or a failing test.
 
 7.2  Macro placement
 --------------------
