@@ -642,6 +642,13 @@ module mru_tb;
     run_case("chain");
     run_case("saddle", 1'b0);
 
+    // counterexamples of the protocol models
+    run_case("protocol_evict_a");
+    run_case("protocol_evict_b", 1'b0);
+    run_case("protocol_evict_c");
+    run_case("protocol_lost_a", 1'b0);
+    run_case("protocol_lost_b");
+
     // images whose waits are fixed by their data
     run_case("block_a");
     expect_max_wait(1);

@@ -133,6 +133,27 @@ def small_b():
     return image(4, 4, mask, marker)
 
 
+# Counterexamples of the protocol models, as mask/marker images
+def protocol_evict_a():
+    return image(3, 2, [1, 1, 1, 1, 2, 2], [1, 0, 0, 0, 2, 0])
+
+
+def protocol_evict_b():
+    return image(3, 2, [1, 1, 2, 1, 1, 2], [0, 1, 0, 0, 0, 1])
+
+
+def protocol_evict_c():
+    return image(3, 2, [2, 1, 1, 2, 2, 1], [1, 0, 0, 2, 1, 1])
+
+
+def protocol_lost_a():
+    return image(2, 2, [1, 2, 1, 2], [0, 0, 1, 0])
+
+
+def protocol_lost_b():
+    return image(3, 2, [1, 2, 2, 2, 1, 2], [0, 0, 0, 2, 1, 0])
+
+
 def random_case(width, height, seed):
     rng = random.Random(seed)
     levels = rng.choice((4, 16, 256))
@@ -153,7 +174,10 @@ RANDOM_SIZES = ((1, 1, 11), (1, 64, 12), (64, 1, 13), (5, 7, 14),
 CASES = [("workload", workload), ("contention", contention), ("flat", flat), ("chain", chain),
          ("plateau_row", plateau_row), ("plateau_col", plateau_col),
          ("scatter_runs", scatter_runs), ("resolve_chain", resolve_chain),
-         ("small_a", small_a), ("small_b", small_b)]
+         ("small_a", small_a), ("small_b", small_b),
+         ("protocol_evict_a", protocol_evict_a), ("protocol_evict_b", protocol_evict_b),
+         ("protocol_evict_c", protocol_evict_c), ("protocol_lost_a", protocol_lost_a),
+         ("protocol_lost_b", protocol_lost_b)]
 CASES += [("rand_%dx%d_%d" % size, lambda size=size: random_case(*size)) for size in RANDOM_SIZES]
 
 
