@@ -42,7 +42,7 @@ docs:
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # The whole sign-off: the block to GDS, the own checks of the routed block,
 # then every check of the sign-off command. Every step runs, and the target
