@@ -67,7 +67,11 @@ hop-slack: $(FINAL_GDS)
 # Landing checks
 # ----------------------------------------------------------------------------
 
-ci: cases-check docs bench place equiv early check-floorplan scan-shift four-state
+CI_STEPS = cases-check docs bench place equiv early check-floorplan scan-shift four-state
+
+# Make stops at the first failing step, so the closing line counts all steps.
+ci: $(CI_STEPS)
+	@echo "landing checks: $(words $(CI_STEPS)) passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)/*
