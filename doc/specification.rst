@@ -159,8 +159,10 @@ workload, a flat 64 x 64 ROI and a long-chain image before ``WINDOW`` is fixed.
 
 The reference workload is a 64 x 64 inspection image made by the project's
 case generator (background gradient, blobs, small defects and noise, with
-marker = mask - 24 clipped at 0). The contention image drives many finds into
-one bank at once.
+marker = mask - 24 clipped at 0). The contention image holds bank 0 busy with
+sequencer reads and union writes through two bands of rows, while a
+path-compression write into bank 0 waits behind them under fixed priority.
+On the base RTL its MAX_WAIT is 1,018 cycles (run bench-2).
 
 3.1  End of a job
 -----------------

@@ -62,15 +62,32 @@ def workload():
 
 
 def contention():
-    # Columns with x mod 4 == 0 fall in banks 0 and 4. Each column is a strip
-    # whose level falls downward, so it becomes one parent chain of 64 nodes.
-    # The lower gaps then start finds deep in every chain at once.
+    # Bank 0 holds the even rows at x % 4 == 0, which load here as isolated
+    # roots. On every fourth row from y = 5, the pixels beside those columns
+    # read two of them and link them, so sequencer reads and union writes take
+    # bank 0 in every cycle of a band. Just before each band, pixels on row 1
+    # finish two-hop finds into short chains on row 0. The compression write
+    # to each chain's first node, in bank 0, then waits out the band.
     size = 64
-    mask = []
-    for y in range(size):
-        for x in range(size):
-            mask.append(220 - 2 * y if x % 4 == 0 else 40 + (x % 4))
-    return image(size, size, mask)
+    mask = [[40 + x % 4 for x in range(size)] for y in range(size)]
+    for y in range(0, size, 2):
+        for x in range(0, size, 4):
+            mask[y][x] = 160
+
+    # bands and their finds
+    rows = list(range(5, size, 4))
+    slot = 1
+    for band, (level, finds) in enumerate(((150, 4), (148, 3))):
+        for y in rows[8 * band:8 * band + 8]:
+            for x in range(size - 1):
+                if x % 4 != 2:
+                    mask[y][x] = level
+        for _ in range(finds):
+            x = 4 * slot
+            mask[0][x:x + 3] = [250, 249, 248]
+            mask[1][x - 1] = level
+            slot += 1
+    return image(size, size, [value for row in mask for value in row])
 
 
 def flat():
