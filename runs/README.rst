@@ -19,4 +19,5 @@ place-1    8bf0e75   placement       +1.42     0.00      +0.39     28 (est)  -- 
 mutants-1  479bb2b   RTL bench       --        --        --        --        --     --           ``mutants-1.rst``
 route-1    e3192af   sign-off        +1.357    0.00      +0.023    0         0      612,696      ``route-1.rst``
 route-2    d2a6a28   sign-off        +1.327    0.00      +0.054    0         0      613,674      ``route-2.rst``
+bench-2    a926219   RTL bench       --        --        --        --        --     --           ``bench-2.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
