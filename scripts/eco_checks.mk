@@ -6,7 +6,8 @@
 $(ECO_DB) $(ECO_DEF): $(ECO_GDS) ;
 
 # What is judged. A stand-in can be given here without touching the rules
-# that build the ECO database or its start.
+# that build the ECO database or its start. Give it by these variables, not
+# by make -o, which the child makes of eco-own-checks do not receive.
 ECO_CHECK_START  ?= $(ECO_BASE_DEF)
 ECO_CHECK_DEF    ?= $(ECO_DEF)
 ECO_CHECK_DB     ?= $(ECO_DB)
@@ -36,13 +37,22 @@ eco-check-macros eco-check-grid eco-check-clocks: eco-check-%: $(ECO_CHECK_START
 # Scan shift and four-state simulations
 # ----------------------------------------------------------------------------
 
-ECO_SIMULATION = CHECK_DB=$(ECO_CHECK_DB) CHECK_STAGE=6_final CHECK_OUT=$(ECO_CHECK_OUT) \
-                 CHECK_RTL_LIST=$(ECO_RTL_LIST)
+# The netlist is written here and handed to the child make by its absolute
+# path, which no rule names. A child make gets no -o option, so a rule back
+# to the database would rebuild the ECO stage under a stand-in database.
+ECO_CHECK_NETLIST = $(ECO_CHECK_OUT)/mru.v
+ECO_SIMULATION    = CHECK_NETLIST=$(abspath $(ECO_CHECK_NETLIST)) CHECK_OUT=$(ECO_CHECK_OUT) \
+                    CHECK_RTL_LIST=$(ECO_RTL_LIST)
 
-eco-scan-shift: $(ECO_CHECK_DB)
+$(ECO_CHECK_NETLIST): $(ECO_CHECK_DB)
+	mkdir -p $(ECO_CHECK_OUT)
+	STAGE_DB=$< NETLIST=$@ $(call layout_script,scripts/scan_shift.tcl) > $(ECO_CHECK_OUT)/netlist.log 2>&1 \
+	  || (tail -20 $(ECO_CHECK_OUT)/netlist.log; rm -f $@; exit 1)
+
+eco-scan-shift: $(ECO_CHECK_NETLIST)
 	$(MAKE) --no-print-directory scan-shift $(ECO_SIMULATION)
 
-eco-four-state: $(ECO_CHECK_DB) $(ECO_SOURCES)
+eco-four-state: $(ECO_CHECK_NETLIST) $(ECO_SOURCES)
 	$(MAKE) --no-print-directory four-state $(ECO_SIMULATION)
 
 # ----------------------------------------------------------------------------
