@@ -52,7 +52,7 @@ VIEWS_FILES = $(VIEWS_OUT)/mru.gds $(VIEWS_OUT)/mru.lef $(VIEWS_OUT)/mru.v $(VIE
   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_REPORTS)/timing_$(mode)_$(corner).rpt)) \
   $(VIEWS_REPORTS)/ir_drop.rpt
 
-.PHONY: views views-database views-eco views-check views-present
+.PHONY: views views-database views-eco views-eco-check views-check views-present
 
 views: views-database $(VIEWS_FILES)
 
@@ -142,6 +142,9 @@ views-eco:
 	@test -d $(ECO_FLOW) || { echo "views-eco: no revision B folder $(ECO_FLOW); run the ECO stage first"; exit 1; }
 	@test -f $(ECO_FLOW)/6_final.odb || { echo "views-eco: no 6_final.odb in $(ECO_FLOW)"; exit 1; }
 	$(MAKE) views VIEWS_DB=$(abspath $(ECO_FLOW))/6_final.odb VIEWS_OUT=$(BUILD)/views/eco
+
+views-eco-check:
+	$(MAKE) views-check VIEWS_OUT=$(BUILD)/views/eco
 
 # ----------------------------------------------------------------------------
 # Read-back of the views
