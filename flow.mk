@@ -205,3 +205,22 @@ clock-report: $(ROUTED)
 
 signoff-run: $(FINAL_GDS)
 	signoff run signoff/mru.toml
+
+# ----------------------------------------------------------------------------
+# Cells that drive nothing
+# ----------------------------------------------------------------------------
+
+UNLOADED_DEF ?= $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(FINAL_GDS) ;
+
+# $(call unloaded_cells,DEF,LOG)
+unloaded_cells = ROUTED_DEF=$(1) openroad -no_init -exit scripts/check_unloaded_cells.tcl > $(2) 2>&1 \
+  || (grep -E '^FAIL|Error' $(2); exit 1); \
+  grep '^check_unloaded_cells' $(2)
+
+.PHONY: unloaded-cells
+
+unloaded-cells: $(UNLOADED_DEF)
+	mkdir -p $(FLOW_OUT)/reports
+	$(call unloaded_cells,$(UNLOADED_DEF),$(FLOW_OUT)/reports/check_unloaded_cells.log)

@@ -18,7 +18,7 @@ ECO_OWN_CHECKS    = eco-check-macros eco-check-grid eco-check-clocks eco-scan-sh
 ECO_FAULT_CASES   = macro_moved strap_shortened flop_new_buffer clock_buffer_moved leaf_overloaded guard_flops
 
 .PHONY: eco-own-checks eco-checks-selftest eco-scan-shift eco-four-state \
-        eco-check-macros eco-check-grid eco-check-clocks
+        eco-check-macros eco-check-grid eco-check-clocks eco-unloaded-cells
 
 # $(call eco_check,CHECK,START_DEF,ECO_DEF,LOG)
 eco_check = BASE_DEF=$(2) ECO_DEF=$(3) openroad -no_init -exit scripts/check_eco_$(1).tcl > $(4) 2>&1
@@ -32,6 +32,14 @@ eco-check-macros eco-check-grid eco-check-clocks: eco-check-%: $(ECO_CHECK_START
 	$(call eco_check,$*,$(ECO_CHECK_START),$(ECO_CHECK_DEF),$(ECO_CHECK_OUT)/check_eco_$*.log) \
 	  || (grep -E '^FAIL|Error' $(ECO_CHECK_OUT)/check_eco_$*.log; exit 1)
 	grep -E '^(grid|leaf|check_eco_)' $(ECO_CHECK_OUT)/check_eco_$*.log
+
+# ----------------------------------------------------------------------------
+# Cells that drive nothing
+# ----------------------------------------------------------------------------
+
+eco-unloaded-cells: $(ECO_CHECK_DEF)
+	mkdir -p $(ECO_CHECK_OUT)
+	$(call unloaded_cells,$(ECO_CHECK_DEF),$(ECO_CHECK_OUT)/check_unloaded_cells.log)
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state simulations
