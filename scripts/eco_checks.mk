@@ -14,7 +14,7 @@ ECO_CHECK_DB     ?= $(ECO_DB)
 ECO_CHECK_OUT    ?= $(ECO_OUT)/checks
 ECO_SELFTEST     ?= $(ECO_OUT)/selftest
 
-ECO_OWN_CHECKS    = eco-check-macros eco-check-grid eco-check-clocks eco-scan-shift eco-four-state
+ECO_OWN_CHECKS    = eco-check-macros eco-check-grid eco-check-clocks eco-unloaded-cells eco-scan-shift eco-four-state
 ECO_FAULT_CASES   = macro_moved strap_shortened flop_new_buffer clock_buffer_moved leaf_overloaded guard_flops
 
 .PHONY: eco-own-checks eco-checks-selftest eco-scan-shift eco-four-state \
