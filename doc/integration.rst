@@ -22,7 +22,9 @@ Ports and protocols are specified in the MRU Interface Specification.
 
 Two revisions are delivered. Revision B adds a starvation guard to the bank
 arbiters and keeps the macros, pins, clock tree and power grid of the base
-revision, so the pins and supply straps below hold for both.
+revision, so the pins and supply straps below hold for both. On the revision
+B database of run eco-1, the macros, supply shapes and clock tree were found
+unchanged and the pins matched the table of section 2.1 (run views-2).
 
 2  Pins
 =======
@@ -155,6 +157,27 @@ Reset inputs (max delay)        10 ns    10 ns        8.763 ns        none
 In shift mode the worst port setup slack is 27.04 ns at the slow corner and
 the worst port hold slack 0.074 ns at the fast corner (run views-1).
 
+Revision B has the same budgets. Its port slack is given below from the views
+of the revision B database of run eco-1 (run views-2). That database misses
+setup inside the block, so these figures will change with the released
+database.
+
+==============================  ==============  ==============
+Interface                       Setup, slow     Hold, fast
+==============================  ==============  ==============
+ROI stream in                   2.548 ns        0.100 ns
+``roi_ready`` out               3.718 ns        0.395 ns
+``res_ready`` in                3.168 ns        0.151 ns
+Result stream out               4.716 ns        0.136 ns
+Pass-through in                 3.205 ns        0.075 ns
+Pass-through out                3.076 ns        0.107 ns
+Register port in                10.039 ns       0.128 ns
+Register port and irq out       11.789 ns       0.126 ns
+Reset inputs (max delay)        8.762 ns        none
+==============================  ==============  ==============
+
+In shift mode revision B gives 27.04 ns and 0.075 ns (run views-2).
+
 6  Power
 ========
 
@@ -182,6 +205,9 @@ The IR-drop report of the views (run views-1) feeds the straps at the same
 points but takes the default activity of 0.1 transitions per clock period on
 every input, which gives 78.1 mW, 2.3 times the workload's power. Its worst
 drop is 4.96 mV on ``VDD`` and 4.81 mV on ``VSS``, 23% of the block share.
+For revision B the same report (run views-2) gives 79.1 mW and a worst drop
+of 4.78 mV on ``VDD`` and 5.08 mV on ``VSS``, 24% of the block share. Revision
+B's drop with the workload's activity has not been measured yet.
 
 6.2  Workload power
 -------------------
@@ -202,7 +228,9 @@ SRAM macros            7.71 mW
 Total                  33.48 mW
 =====================  ==========
 
-Of the total, 0.01 mW is leakage. The whole run takes 11.12 uJ.
+Of the total, 0.01 mW is leakage. The whole run takes 11.12 uJ. Revision B's
+workload power has not been measured yet, because its sign-off run has not
+been made.
 
 7  Hand-Off Views
 =================
@@ -225,9 +253,11 @@ Revision B  ``build/eco/flow/6_final.odb``                    ``make views-eco``
 ==========  ================================================  ==================  ====================
 
 ``make views-eco`` stops with a message while revision B's folder does not
-exist. Revision B has no routed database yet (run release-1), so only the
-base views exist. They were built and read back on the database of run
-route-3, which is equal to that of run release-1.
+exist, and ``make views-eco-check`` reads that folder back. The base views
+were built and read back on the database of run route-3, which is equal to
+that of run release-1. Revision B's views were built and read back on the
+database of run eco-1 (run views-2). That database misses setup and the cell
+limit, so no revision B views are released yet.
 
 7.2  Files
 ----------
@@ -281,7 +311,8 @@ fast       0.803 ns                        -0.229 ns
 =========  ==============================  =======================
 
 With an ideal clock the same slow model gives 0.49 ns from ``clk_px`` to
-``res_data[0]``.
+``res_data[0]``. Revision B's models (run views-2) differ from these figures
+by 7 ps or less.
 
 The platform has one set of extraction rules, which are nominal, so the three
 SPEF files are extracted with them and are equal. The sign-off command
