@@ -61,7 +61,8 @@ Unloaded drivers                 65            112
 ===============================  ============  ============
 
 The setup and shift figures match the ECO report of run eco-1 (-0.073 and
-5.827 ns). The pins of the ECO DEF match the pin table of the integration
+5.827 ns). The 112 unloaded drivers are the 64 unused SRAM outputs and the
+48 cells of section 3. The pins of the ECO DEF match the pin table of the integration
 notes.
 
 2 Own checks
