@@ -53,13 +53,14 @@ $(ECO_NETLIST): $(ECO_SOURCES) $(FUNC_SDC) tools/synth.tcl
 # ----------------------------------------------------------------------------
 
 # Revision B's frozen check compares with this copy of the base DEF, so that
-# a base rebuilt after the ECO is not taken for the ECO's start. The database
-# is copied beside it, for the ECO stage to start from.
+# a base rebuilt after the ECO is not taken for the ECO's start. The ECO
+# stage and its reports read the database, constraints and parasitics of the
+# same copy.
 eco-base: $(ECO_BASE_DEF)
 
 $(ECO_BASE_DEF): $(FINAL_GDS)
 	mkdir -p $(ECO_BASE)
-	cp $(RESULTS)/6_final.odb $(ECO_BASE_ODB)
+	cp $(foreach ext,odb sdc spef,$(RESULTS)/6_final.$(ext)) $(ECO_BASE)/
 	cp $(RESULTS)/6_final.def $(ECO_BASE_DEF)
 
 # ----------------------------------------------------------------------------
@@ -103,10 +104,10 @@ $(ECO_DUMP): $(ECO_NETLIST) flow/eco_netlist.tcl
 ECO_REFINE = $(realpath $(BUILD))/eco/refine
 ECO_CUBES  = $(ECO_OUT)/work/counterexamples.txt
 ECO_ROUNDS = 8
-ECO_ENV    = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_FLOW_DIR=$(abspath flow) \
+ECO_ENV    = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE_DB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE)/6_final.sdc ECO_FLOW_DIR=$(abspath flow) \
              ECO_DUMP=$(ECO_DUMP) ECO_REPORTS=$(ECO_REPORTS) ECO_THREADS=$(LAYOUT_CORES)
 
-$(ECO_CUBES): $(FINAL_GDS) $(ECO_DUMP) $(ECO_FILES) tools/eco_cubes.tcl tools/equiv.yaml.in
+$(ECO_CUBES): $(ECO_BASE_DEF) $(ECO_DUMP) $(ECO_FILES) tools/eco_cubes.tcl tools/equiv.yaml.in
 	test -n "$(realpath $(BUILD))"
 	rm -rf $(ECO_REFINE)
 	mkdir -p $(ECO_REFINE)/in $(ECO_REPORTS)
@@ -126,13 +127,13 @@ $(ECO_CUBES): $(FINAL_GDS) $(ECO_DUMP) $(ECO_FILES) tools/eco_cubes.tcl tools/eq
 	done; \
 	echo "eco: no round of $(ECO_ROUNDS) was proved"; exit 1
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_CUBES) flow/eco_route.tcl flow/layers.tcl flow/grt_layers.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_CUBES) flow/eco_route.tcl flow/eco_size.tcl flow/scale_spef.py flow/layers.tcl flow/grt_layers.tcl
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	$(ECO_ENV) ECO_CUBES=$(ECO_CUBES) ECO_OUT_DB=$@ \
 	  $(call layout_script,flow/eco.tcl) > $(ECO_LOGS)/eco.log 2>&1 \
 	  || (grep -E '^eco_|ERROR|Error' $(ECO_LOGS)/eco.log | tail -30; rm -f $@; exit 1)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	grep -E '^eco_' $(ECO_LOGS)/eco.log
 
 $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
@@ -175,7 +176,7 @@ ECO_TIMING = $(foreach layout,base eco,$(foreach mode,func shift,$(foreach corne
                $(ECO_REPORTS)/timing_$(layout)_$(mode)_$(corner).log)))
 
 timing_words = $(subst _, ,$(patsubst timing_%.log,%,$(notdir $(1))))
-layout_def   = $(if $(filter base,$(1)),$(RESULTS),$(ECO_FLOW))/6_final
+layout_def   = $(if $(filter base,$(1)),$(ECO_BASE),$(ECO_FLOW))/6_final
 
 $(ECO_REPORTS)/timing_%.log: $(ECO_GDS) flow/eco_timing.tcl
 	ROUTED_DEF=$(call layout_def,$(word 1,$(call timing_words,$@))).def \
@@ -191,7 +192,7 @@ $(ECO_REPORTS)/hop_%.log: $(ECO_GDS) scripts/hop_slack.tcl
 	mv $@.tmp $@
 
 $(ECO_REPORTS)/cells.log: $(ECO_GDS) flow/eco_report.tcl
-	BASE_DEF=$(RESULTS)/6_final.def ECO_DEF=$(ECO_DEF) \
+	BASE_DEF=$(ECO_BASE_DEF) ECO_DEF=$(ECO_DEF) \
 	  openroad -no_init -exit flow/eco_report.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
 	mv $@.tmp $@
 
