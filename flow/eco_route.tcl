@@ -3,6 +3,52 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Cells that drive nothing
+# ----------------------------------------------------------------------------
+
+# Logic that the patch built and then left without loads, and start cells
+# whose last loads it took, are removed together with the antenna diodes on
+# their outputs. Sweeps repeat until none is left, since removing a cell can
+# leave its drivers unloaded.
+proc sweep_unloaded {} {
+  global touched_nets added_cells
+  set block [ord::get_db_block]
+  set swept 0
+  set sweeping 1
+  while {$sweeping} {
+    set sweeping 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || [cell_class [[$inst getMaster] getName]] ni {logic buffer inverter}} continue
+      set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+      if {![llength $outputs] || [tcl::mathop::+ 0 {*}[lmap net $outputs { live_loads $net }]]} continue
+      foreach net $outputs {
+        foreach iterm [$net getITerms] {
+          if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          dict set touched_nets [[$iterm getNet] getName] 1
+        }
+      }
+      foreach net $outputs {
+        dict unset touched_nets [$net getName]
+        odb::dbNet_destroy $net
+      }
+      dict unset added_cells [$inst getName]
+      odb::dbInst_destroy $inst
+      incr swept
+      set sweeping 1
+    }
+  }
+  return $swept
+}
+
+puts "eco_route: [sweep_unloaded] cells without loads removed"
+
+# ----------------------------------------------------------------------------
 # Global route of the changed nets
 # ----------------------------------------------------------------------------
 
@@ -51,11 +97,12 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-# Setup is aimed 0.3 ns beyond zero, because the extracted wires read that
-# much slower than the global routes on the new paths.
+# Setup repair only sizes here, since logic that it rebuilds adds cells. The
+# extracted wires of the new paths read slower than their global routes, so
+# setup is sized once more after detailed routing.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_cell_moves -skip_placing_again -setup_margin 0.3
+repair_timing -setup -sequence size,swap -skip_last_gasp -skip_cell_moves -skip_placing_again -setup_margin 0.3
 repair_timing -hold -skip_cell_moves -skip_placing_again -hold_margin 0.05
 
 set repaired {}
@@ -81,6 +128,13 @@ dict for {name status} $statuses {
     $inst setPlacementStatus $status
   }
 }
+puts "eco_route: [sweep_unloaded] cells without loads removed after repair"
+foreach name [dict keys $replace] {
+  if {[$block findInst $name] eq "NULL"} {
+    dict unset replace $name
+    dict unset repaired $name
+  }
+}
 lassign [place_cells $replace] fill_out fill_back moved
 global_route -end_incremental
 puts [format "eco_route: repair added %d cells, largest move %.1f um" [dict size $repaired] [expr {$moved / double($dbu)}]]
@@ -99,6 +153,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
+
+source $::env(ECO_FLOW_DIR)/eco_size.tcl
 
 # ----------------------------------------------------------------------------
 # Fill
