@@ -149,7 +149,7 @@ proc size_round {} {
 for {set round 1} {$round <= 3} {incr round} {
   read_slow_parasitics
   puts [format "eco_size: round %d, setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
-  if {[worst_slack -max] >= 0.15} break
+  if {[worst_slack -max] >= 0.2} break
   size_round
 }
 if {$round > 3} {
