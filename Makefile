@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 BUILD       ?= build
 CONFIG      := signoff/mru.toml
 
-.PHONY: all ci bench bench-eco signoff signoff-eco hop-slack path-groups model cases cases-check contention-variants docs clean
+.PHONY: all ci bench bench-eco signoff signoff-base signoff-eco hop-slack path-groups model cases cases-check contention-variants docs clean
 
 all: place
 
@@ -76,17 +76,24 @@ bench-eco: eco-sources
 # Extra options of the sign-off command, such as --release
 SIGNOFF_ARGS ?=
 
-# The whole sign-off: the block to GDS, the own checks of the routed block,
-# then every check of the sign-off command. Every step runs, and the target
+# The whole sign-off of both revisions. Every step runs, and the target
 # fails if any of them failed.
 signoff: gds
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# The base: the block to GDS, the own checks of the routed block, then every
+# check of the sign-off command
+signoff-base: gds
 	status=0; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) hop-slack || status=1; \
 	$(MAKE) path-groups || status=1; \
+	$(MAKE) unloaded-cells || status=1; \
 	$(MAKE) scan-shift four-state CHECK_STAGE=6_final CHECK_OUT=$(FLOW_OUT)/checks_final || status=1; \
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 # Revision B: the ECO stage on the routed base, its reports and own checks,
