@@ -33,4 +33,5 @@ release-1  37d8815   sign-off        +1.306    0.00      +0.044    0         0  
 release-1  5fca4b4   ECO stage       --        --        --        --        --     --           ``release-1.rst``
 eco-1      388efb5   rev. B ECO      -0.812    -5.371    +0.054    --        --     618,064      ``eco-1.rst``
 views-2    ebd8100   rev. B views    -0.073    -0.073    +0.075    --        --     --           ``views-2.rst``
+size-1     c8f8ede   rev. B ECO      +0.300    0.00      +0.053    --        --     --           ``size-1.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
