@@ -904,7 +904,7 @@ maximum), 228 in the threads (state, trail, trail count, address and wait
 counter) and 241 in the sequencer's read and admission logic. The logic that
 changes lies only ahead of the eight priority chains and in the loss counts,
 so the cones behind the grants can stay as they are in the routed database.
-=======
+
 The testbench checks the bound from both sides. On the base revision the
 contention run fails unless its MAX_WAIT exceeds 12 cycles, so that the image
 still starves a thread under fixed priority, and on revision B it fails if
@@ -934,7 +934,12 @@ between two of its flops, so no chain end moves. Every start cell stays
 locked while new cells are legalized and repaired, and the macros, pins,
 clock buffers and power grid are not touched. Only nets whose pins changed
 are routed again, on Metal2 to Metal5, and fill is renewed only where cells
-came or went.
+came or went. Cells that the patch or the repair leaves without loads are
+removed. Setup repair ahead of routing only resizes cells. The new paths run
+on long nets, where the slow corner's wire pricing (1.12 times the
+extraction rules) costs most, so after detailed routing the stage extracts
+the wires, scales them to the slow corner and sizes setup again, in at most
+three rounds, until the scaled slack reaches 0.2 ns (run size-1).
 
 11  Size
 ========
