@@ -528,6 +528,16 @@ foreach net [array names old_driver] {
   lappend stable_nets([value_key [net_value old $net]]) $net
 }
 
+# Changed-region nets that no rewired or gated pin reaches keep their routed
+# function, so they stand for unchanged new nets as well.
+array unset quiet_nets
+foreach net [array names old_driver] {
+  set inst [lindex $old_driver($net) 0]
+  if {$inst eq "port" || ![dict exists $changed_region $inst] || [rewired_reaches $net]} continue
+  if {[cell_class $old_master($inst)] ni {logic buffer inverter}} continue
+  lappend quiet_nets([value_key [net_value old $net]]) $net
+}
+
 set twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -627,6 +637,9 @@ proc realize {net near} {
   if {![dict exists $patch_points $source] && ![dict exists $dependent $source]} {
     set leaf [expr {[leaf_of new $source] ne ""}]
     set candidates [lookup stable_nets old $value]
+    if {![llength $candidates] && !$leaf} {
+      set candidates [lookup quiet_nets old $value]
+    }
     if {[llength $candidates] && ($leaf || [is_telling $value])} {
       set best ""
       foreach candidate $candidates {
