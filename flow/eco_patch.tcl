@@ -538,9 +538,11 @@ foreach net [array names old_driver] {
   lappend quiet_nets([value_key [net_value old $net]]) $net
 }
 
+# Added registers take scan flops with both outputs, so that new logic that
+# reads a register inverted takes Q_N and needs no inverter.
 set twins {
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbp_2
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
@@ -617,7 +619,7 @@ proc inverter {net} {
 # Routed net that carries a new net's function, built from the new netlist
 # where no routed net carries it. NEAR picks among equal nets.
 proc realize {net near} {
-  global realized added_nets new_driver new_master patch_points covered dependent stable_nets
+  global flop_of realized added_nets new_driver new_master patch_points covered dependent stable_nets
   set source [patched_source $net]
   if {[info exists realized($source)]} {
     return $realized($source)
@@ -657,6 +659,19 @@ proc realize {net near} {
   }
 
   lassign $new_driver($source) inst pin
+  if {[cell_class $new_master($inst)] eq "inverter"} {
+    set register_output [patched_source [input_net new $inst]]
+    if {[dict exists $added_nets $register_output] && [info exists flop_of($register_output)]} {
+      set flop [[ord::get_db_block] findInst $flop_of($register_output)]
+      set complement [[$flop findITerm Q_N] getNet]
+      if {$complement eq "NULL"} {
+        set complement [odb::dbNet_create [ord::get_db_block] "eco_net_[$flop getId]_n"]
+        [$flop findITerm Q_N] connect $complement
+        dict set ::touched_nets [$complement getName] 1
+      }
+      return [set realized($source) [$complement getName]]
+    }
+  }
   lassign [new_cell $new_master($inst)] cell output
   [$cell findITerm $pin] connect $output
   set realized($source) [$output getName]
@@ -681,6 +696,9 @@ foreach inst $added_registers {
     }
     [$flop findITerm $pin] connect $output
     dict set touched_nets $net 1
+    if {$pin eq "Q"} {
+      set flop_of($net) $inst
+    }
   }
 }
 
@@ -690,6 +708,78 @@ set moves {}
 foreach load [array names rewired] {
   dict lappend moves $rewired($load) $load
 }
+
+# Cells that realize would build for a net, without building them
+proc realize_cost {net limit} {
+  global cost_seen
+  array unset cost_seen
+  return [cost_walk $net $limit]
+}
+
+proc cost_walk {net limit} {
+  global cost_seen realized added_nets covered patch_points dependent new_driver inverted_nets
+  set source [patched_source $net]
+  if {[info exists realized($source)] || [dict exists $added_nets $source] || [info exists cost_seen($source)]} {
+    return 0
+  }
+  set cost_seen($source) 1
+  if {[dict exists $covered $source]} {
+    lassign [dict get $covered $source] candidate inverted
+    return [expr {$inverted && ![info exists inverted_nets($candidate)]}]
+  }
+  if {![dict exists $patch_points $source] && ![dict exists $dependent $source]} {
+    set value [net_value new $source]
+    set leaf [expr {[leaf_of new $source] ne ""}]
+    set candidates [lookup stable_nets old $value]
+    if {![llength $candidates] && !$leaf} {
+      set candidates [lookup quiet_nets old $value]
+    }
+    if {[llength $candidates] && ($leaf || [is_telling $value])} {
+      return 0
+    }
+    if {$leaf} {
+      return $limit
+    }
+  }
+  set cost 1
+  foreach {input net_in} [input_pins new [lindex $new_driver($source) 0]] {
+    incr cost [cost_walk $net_in [expr {$limit - $cost}]]
+    if {$cost >= $limit} {
+      return $limit
+    }
+  }
+  return $cost
+}
+
+# Later rewiring may make a routed net carry a group's new value, so the
+# group moves to that net, or to an inverter on one with the opposite value.
+array unset shortcut
+array unset rewired_nets
+foreach inst [dict keys $changed_region] {
+  foreach net [output_nets old $inst] {
+    lappend rewired_nets([value_key [rewired_value $net]]) $net
+  }
+}
+dict for {patch loads} $moves {
+  lassign $patch net inverted
+  set target [patch_value $net $inverted]
+  set cells [lmap load $loads { lindex $load 0 }]
+  foreach {value flip} [list $target 0 [expr {~$target & $pattern_mask}] 1] {
+    if {$flip && [realize_cost $net 64] + $inverted <= 1} break
+    set key [value_key $value]
+    if {![info exists rewired_nets($key)]} continue
+    foreach routed $rewired_nets($key) {
+      if {[rewired_value $routed] != $value || [lindex $old_driver($routed) 0] in $cells} continue
+      set upstream [fanin_cells old [list $routed]]
+      if {[llength [lmap cell $cells { expr {[dict exists $upstream $cell] ? $cell : [continue]} }]]} continue
+      set shortcut($patch) [list $routed $flip]
+      break
+    }
+    if {[info exists shortcut($patch)]} break
+  }
+}
+puts "eco_patch: [array size shortcut] patch groups move to routed nets that carry their new value"
+
 dict for {patch loads} $moves {
   lassign $patch net inverted
   set x 0
@@ -700,9 +790,14 @@ dict for {patch loads} $moves {
     incr y $py
   }
   set near [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-  set patch [realize $net $near]
-  if {$inverted} {
-    set patch [inverter $patch]
+  if {[info exists shortcut($patch)]} {
+    lassign $shortcut($patch) routed flip
+    set patch [expr {$flip ? [inverter $routed] : $routed}]
+  } else {
+    set patch [realize $net $near]
+    if {$inverted} {
+      set patch [inverter $patch]
+    }
   }
   foreach load $loads {
     connect $load $patch
@@ -794,8 +889,240 @@ foreach flop $added_flops {
     connect [list $inst $pin] [realize $net $near]
   }
 }
-puts "eco_patch: $cell_count logic cells built from the new netlist"
 
+# ----------------------------------------------------------------------------
+# Loops and inverters
+# ----------------------------------------------------------------------------
+
+# A routed net that a group moved to may lie behind new logic built for
+# another point, so a move that closes a loop gives way to the new
+# netlist's cone.
+proc on_loop {name} {
+  set block [ord::get_db_block]
+  set start [$block findInst $name]
+  set nets [lmap iterm [$start getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst eq $start} {
+        return 1
+      }
+      if {[dict exists $seen [$inst getName]] || ![is_combinational [[$inst getMaster] getName]]} continue
+      dict set seen [$inst getName] 1
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend nets [$term getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set unlooped 0
+set looping 1
+while {$looping} {
+  set looping 0
+  foreach patch [array names shortcut] {
+    set loads [dict get $moves $patch]
+    set loop 0
+    foreach load $loads {
+      if {[lindex $load 0] ne "port" && [on_loop [lindex $load 0]]} {
+        set loop 1
+        break
+      }
+    }
+    if {!$loop} continue
+    lassign $patch net inverted
+    set full [realize $net [mean_point [lmap load $loads { pin_location $load }]]]
+    if {$inverted} {
+      set full [inverter $full]
+    }
+    foreach load $loads {
+      connect $load $full
+    }
+    unset shortcut($patch)
+    incr unlooped
+    set looping 1
+  }
+}
+
+# An inverter behind a new gate that feeds nothing else goes into the gate's
+# complement, two inverters in a row go, and an inverter that feeds only new
+# two-input gates goes into their forms with an inverted input.
+set complements {
+  and2 nand2 nand2 and2 or2 nor2 nor2 or2 and3 nand3 nand3 and3 or3 nor3 nor3 or3
+  and4 nand4 nand4 and4 or4 nor4 nor4 or4 a21o a21oi a21oi a21o xor2 xnor2 xnor2 xor2
+}
+
+# Form of a gate with an inverted signal on PIN: master, the pin that takes
+# the signal and the pin that takes the gate's other input.
+set absorbed {
+  {and2 A} {nor2b A B_N}  {and2 B} {nor2b A B_N}
+  {or2 A} {nand2b B A_N}  {or2 B} {nand2b B A_N}
+  {nand2 A} {nand2b A_N B} {nand2 B} {nand2b A_N B}
+  {nor2 A} {nor2b B_N A}  {nor2 B} {nor2b B_N A}
+  {nor2b B_N} {nor2 B A}  {nor2b A} {and2 A B}
+  {nand2b A_N} {nand2 A B} {nand2b B} {or2 B A}
+}
+
+proc gate_kind {inst} {
+  regexp {^sg13g2_(.*)_\d+$} [[$inst getMaster] getName] -> kind
+  return $kind
+}
+
+proc pin_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc output_term {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc signal_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# Rebuilds a new cell under its own name with another master and the given
+# input nets, keeping its output net.
+proc rebuild {name master inputs} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set output [[output_term $inst] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_${master}_1] $name]
+  [output_term $inst] connect $output
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+}
+
+proc drop_cell {inst} {
+  global added_cells touched_nets
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+      $iterm disconnect
+    }
+  }
+  dict unset added_cells [$inst getName]
+  odb::dbInst_destroy $inst
+}
+
+set folded 0
+set changing 1
+while {$changing} {
+  set changing 0
+  foreach name [dict keys $added_cells] {
+    set inverter [$block findInst $name]
+    if {$inverter eq "NULL" || [gate_kind $inverter] ne "inv"} continue
+    set input [pin_net $inverter A]
+    set output [pin_net $inverter Y]
+    if {[llength [$output getBTerms]] || [llength [$input getBTerms]]} continue
+    set driver [$input getFirstOutput]
+    set loads [signal_loads $output]
+
+    if {$driver ne "NULL" && [dict exists $added_cells [[$driver getInst] getName]]} {
+      set source [$driver getInst]
+      if {[gate_kind $source] eq "inv"} {
+        set origin [pin_net $source A]
+        foreach load $loads {
+          $load disconnect
+          $load connect $origin
+        }
+        dict set touched_nets [$origin getName] 1
+        drop_cell $inverter
+        dict unset touched_nets [$output getName]
+        odb::dbNet_destroy $output
+        incr folded
+        set changing 1
+        continue
+      }
+      if {[dict exists $complements [gate_kind $source]] && [llength [signal_loads $input]] == 1} {
+        set inputs {}
+        foreach iterm [$source getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+          }
+        }
+        drop_cell $inverter
+        set source_name [$source getName]
+        rebuild $source_name [dict get $complements [gate_kind $source]] $inputs
+        set rebuilt [$block findInst $source_name]
+        [output_term $rebuilt] disconnect
+        [output_term $rebuilt] connect $output
+        dict unset touched_nets [$input getName]
+        odb::dbNet_destroy $input
+        incr folded
+        set changing 1
+        continue
+      }
+    }
+
+    set forms {}
+    foreach load $loads {
+      set inst [$load getInst]
+      set key [list [gate_kind $inst] [[$load getMTerm] getName]]
+      if {![dict exists $added_cells [$inst getName]] || ![dict exists $absorbed $key]} break
+      set other ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $load} {
+          set other [$iterm getNet]
+        }
+      }
+      if {$other eq "NULL" || $other eq $output} break
+      lappend forms [list [$inst getName] [dict get $absorbed $key] $other]
+    }
+    if {![llength $loads] || [llength $forms] != [llength $loads]} continue
+    foreach form $forms {
+      lassign $form cell rule other
+      lassign $rule master signal_pin other_pin
+      rebuild $cell $master [list $signal_pin $input $other_pin $other]
+    }
+    drop_cell $inverter
+    dict unset touched_nets [$output getName]
+    odb::dbNet_destroy $output
+    incr folded
+    set changing 1
+  }
+}
+
+# New cells left without loads go.
+set unused 0
+set dropped 1
+while {$dropped} {
+  set dropped 0
+  foreach name [dict keys $added_cells] {
+    set inst [$block findInst $name]
+    if {[cell_class [[$inst getMaster] getName]] eq "flop"} continue
+    set output [[output_term $inst] getNet]
+    if {$output ne "NULL" && ([llength [signal_loads $output]] || [llength [$output getBTerms]])} continue
+    drop_cell $inst
+    if {$output ne "NULL"} {
+      dict unset touched_nets [$output getName]
+      odb::dbNet_destroy $output
+    }
+    incr unused
+    set dropped 1
+  }
+}
+puts "eco_patch: $unlooped moves on loops replaced, $folded inverters folded, $unused new cells without loads removed"
+puts "eco_patch: [expr {[dict size $added_cells] - [llength $added_flops]}] logic cells built from the new netlist"
 
 # ----------------------------------------------------------------------------
 # Dead logic
