@@ -64,30 +64,80 @@ dict for {name place} $targets {
 # Dead cells for new logic
 # ----------------------------------------------------------------------------
 
-# A new logic cell moves onto a dead cell within 40 um of its target that is
-# at least as wide: the dead cell keeps its name and place and takes the new
-# master, so the change adds fewer cells. A dead cell of the same master
-# comes first, since it needs no new master. The dead cells left over go.
-set reuse_reach [expr {round(40.0 * $dbu)}]
+# A new logic cell may move onto a dead cell that is at least as wide,
+# within 60 um of its target, or 120 um for a dead cell of its own master:
+# the dead cell keeps its name and place and takes the new master, so the
+# change adds fewer cells. The dead cells left over go.
+set reuse_reach [expr {round(60.0 * $dbu)}]
 set reused 0
 set remastered 0
-foreach name [lsort [dict keys $targets]] {
+set options {}
+foreach name [dict keys $targets] {
   if {[dict exists $anchors $name]} continue
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
+  set master [[$block findInst $name] getMaster]
   lassign [dict get $targets $name] x y
-  set best ""
+  set found {}
   dict for {dead dead_master} $dead_cells {
     set dead_inst [$block findInst $dead]
     if {[[$dead_inst getMaster] getWidth] < [$master getWidth]} continue
     lassign [location $dead_inst] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y) + ($dead_master eq [$master getName] ? 0 : $reuse_reach)}]
-    if {$distance <= 2 * $reuse_reach && ($best eq "" || $distance < $best)} {
-      set best $distance
-      set chosen $dead
+    if {$distance <= 2 * $reuse_reach} {
+      lappend found [list $distance $dead]
     }
   }
-  if {$best eq ""} continue
+  if {[llength $found]} {
+    dict set options $name [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+  }
+}
+
+# Nearest pairs are taken first, then a new cell without a dead cell may take
+# one from another cell that can move to a further one, so that as many new
+# cells as possible land on dead cells.
+proc take_dead {name visited_name} {
+  upvar 1 $visited_name visited
+  global options host_of
+  foreach dead [dict get $options $name] {
+    if {[dict exists $visited $dead]} continue
+    dict set visited $dead 1
+    if {![info exists host_of($dead)] || [take_dead $host_of($dead) visited]} {
+      set host_of($dead) $name
+      return 1
+    }
+  }
+  return 0
+}
+
+array unset host_of
+set pairs {}
+dict for {name deads} $options {
+  lassign [dict get $targets $name] x y
+  foreach dead $deads {
+    lassign [location [$block findInst $dead]] dx dy
+    lappend pairs [list [expr {abs($dx - $x) + abs($dy - $y)}] $name $dead]
+  }
+}
+set placed {}
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance name dead
+  if {[dict exists $placed $name] || [info exists host_of($dead)]} continue
+  set host_of($dead) $name
+  dict set placed $name 1
+}
+dict for {name deads} $options {
+  if {[dict exists $placed $name]} continue
+  set visited {}
+  take_dead $name visited
+}
+set hosts {}
+foreach dead [array names host_of] {
+  dict set hosts $host_of($dead) $dead
+}
+
+foreach name [lsort [dict keys $hosts]] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set chosen [dict get $hosts $name]
   set host [$block findInst $chosen]
   if {[[$host getMaster] getName] ne [$master getName]} {
     lassign [$host getLocation] hx hy
