@@ -32,4 +32,5 @@ ecochk-1   1c867e9   ECO checks      --        --        --        --        -- 
 release-1  37d8815   sign-off        +1.306    0.00      +0.044    0         0      609,515      ``release-1.rst``
 release-1  5fca4b4   ECO stage       --        --        --        --        --     --           ``release-1.rst``
 eco-1      388efb5   rev. B ECO      -0.812    -5.371    +0.054    --        --     618,064      ``eco-1.rst``
+eco-2      6578880   rev. B ECO      --        --        --        --        --     --           ``eco-2.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
