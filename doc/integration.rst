@@ -23,8 +23,9 @@ Ports and protocols are specified in the MRU Interface Specification.
 Two revisions are delivered. Revision B adds a starvation guard to the bank
 arbiters and keeps the macros, pins, clock tree and power grid of the base
 revision, so the pins and supply straps below hold for both. On the revision
-B database of run eco-1, the macros, supply shapes and clock tree were found
-unchanged and the pins matched the table of section 2.1 (run views-2).
+B database of run release-2, revision B's own checks found the macros, supply
+shapes and clock tree unchanged, and the sign-off command's frozen check
+found the ports, pins and pin order unchanged.
 
 2  Pins
 =======
@@ -157,26 +158,26 @@ Reset inputs (max delay)        10 ns    10 ns        8.763 ns        none
 In shift mode the worst port setup slack is 27.04 ns at the slow corner and
 the worst port hold slack 0.074 ns at the fast corner (run views-1).
 
-Revision B has the same budgets. Its port slack is given below from the views
-of the revision B database of run eco-1 (run views-2). That database misses
-setup inside the block, so these figures will change with the released
-database.
+Revision B has the same budgets. Its port slack is given below, read by
+OpenROAD on the revision B database of run release-2 with the flow's
+extraction (``scripts/path_groups.tcl``).
 
 ==============================  ==============  ==============
 Interface                       Setup, slow     Hold, fast
 ==============================  ==============  ==============
-ROI stream in                   2.548 ns        0.100 ns
-``roi_ready`` out               3.718 ns        0.395 ns
-``res_ready`` in                3.168 ns        0.151 ns
-Result stream out               4.716 ns        0.136 ns
-Pass-through in                 3.205 ns        0.075 ns
-Pass-through out                3.076 ns        0.107 ns
-Register port in                10.039 ns       0.128 ns
-Register port and irq out       11.789 ns       0.126 ns
-Reset inputs (max delay)        8.762 ns        none
+ROI stream in                   2.541 ns        0.103 ns
+``roi_ready`` out               3.702 ns        0.461 ns
+``res_ready`` in                3.192 ns        0.135 ns
+Result stream out               4.834 ns        0.195 ns
+Pass-through in                 3.071 ns        0.105 ns
+Pass-through out                3.916 ns        0.171 ns
+Register port in                9.900 ns        0.133 ns
+Register port and irq out       11.592 ns       0.141 ns
 ==============================  ==============  ==============
 
-In shift mode revision B gives 27.04 ns and 0.075 ns (run views-2).
+The reset inputs' maximum delays and the shift-mode port slack of revision B
+were not read separately. The sign-off command's timing of revision B, which
+covers both modes, passed (run release-2).
 
 6  Power
 ========
@@ -205,9 +206,10 @@ The IR-drop report of the views (run views-1) feeds the straps at the same
 points but takes the default activity of 0.1 transitions per clock period on
 every input, which gives 78.1 mW, 2.3 times the workload's power. Its worst
 drop is 4.96 mV on ``VDD`` and 4.81 mV on ``VSS``, 23% of the block share.
-For revision B the same report (run views-2) gives 79.1 mW and a worst drop
-of 4.78 mV on ``VDD`` and 5.08 mV on ``VSS``, 24% of the block share. Revision
-B's drop with the workload's activity has not been measured yet.
+With the workload's activity the sign-off command measured a worst drop of
+1.43 mV (0.119%) on revision B (run release-2), 7% of the block share. The
+views' report of revision B gives 63.9 mW and a worst drop of 4.28 mV with
+the default activity (run release-2).
 
 6.2  Workload power
 -------------------
@@ -228,9 +230,8 @@ SRAM macros            7.71 mW
 Total                  33.48 mW
 =====================  ==========
 
-Of the total, 0.01 mW is leakage. The whole run takes 11.12 uJ. Revision B's
-workload power has not been measured yet, because its sign-off run has not
-been made.
+Of the total, 0.01 mW is leakage. The whole run takes 11.12 uJ. Revision B
+takes 33.58 mW on its own workload run of 32,839 cycles (run release-2).
 
 7  Hand-Off Views
 =================
@@ -255,9 +256,8 @@ Revision B  ``build/eco/flow/6_final.odb``                    ``make views-eco``
 ``make views-eco`` stops with a message while revision B's folder does not
 exist, and ``make views-eco-check`` reads that folder back. The base views
 were built and read back on the database of run route-3, which is equal to
-that of run release-1. Revision B's views were built and read back on the
-database of run eco-1 (run views-2). That database misses setup and the cell
-limit, so no revision B views are released yet.
+that of run release-1. In run release-2 both revisions' views were built and
+read back, from the base database and from revision B's ECO database.
 
 7.2  Files
 ----------
@@ -297,7 +297,7 @@ arcs in the models.
 
 The models hold the block's clock tree as clock tree paths, so the chip must
 time them with propagated clocks. An ideal clock takes the insertion delay
-out of every arc. The read-back of run views-1 gave the figures below, at a
+out of every arc. The read-back of run release-2 gave the figures below, at a
 transition of 0.1 ns on the inputs and 10 fF on the output. The negative
 setup times mean that data may arrive after the clock edge at the pin,
 because the block's own clock tree delays the capture.
@@ -305,14 +305,14 @@ because the block's own clock tree delays the capture.
 =========  ==============================  =======================
 Corner     ``clk_px`` to ``res_data[0]``   ``roi_data[0]`` setup
 =========  ==============================  =======================
-slow       1.864 ns                        -0.471 ns
-typical    1.194 ns                        -0.313 ns
-fast       0.803 ns                        -0.229 ns
+slow       2.048 ns                        -0.491 ns
+typical    1.315 ns                        -0.340 ns
+fast       0.886 ns                        -0.258 ns
 =========  ==============================  =======================
 
-With an ideal clock the same slow model gives 0.49 ns from ``clk_px`` to
-``res_data[0]``. Revision B's models (run views-2) differ from these figures
-by 7 ps or less.
+With an ideal clock the slow model of run views-1 gave 0.49 ns from ``clk_px`` to
+``res_data[0]``. Revision B's models (run release-2) differ from these
+figures by 3 ps or less.
 
 The platform has one set of extraction rules, which are nominal, so the three
 SPEF files are extracted with them and are equal. The sign-off command
