@@ -35,4 +35,6 @@ eco-1      388efb5   rev. B ECO      -0.812    -5.371    +0.054    --        -- 
 views-2    ebd8100   rev. B views    -0.073    -0.073    +0.075    --        --     --           ``views-2.rst``
 size-1     c8f8ede   rev. B ECO      +0.300    0.00      +0.053    --        --     --           ``size-1.rst``
 eco-2      6578880   rev. B ECO      --        --        --        --        --     --           ``eco-2.rst``
+release-2  5d89f2f   sign-off        +1.306    0.00      +0.044    0         0      609,515      ``release-2.rst``
+release-2  5192d83   sign-off, B     +0.368    0.00      +0.044    0         0      612,868      ``release-2.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
