@@ -114,8 +114,9 @@ runs are named by their ``+test`` argument.
        arbiters.
      - clock-tree script on every routed database, revision B sign-off
        run. Run route-3: leaves of at most 6 sinks in the ported areas and
-       14 to 52 free slots within 100 um of each arbiter. Revision B's
-       outcome is in its ECO run record.
+       14 to 52 free slots within 100 um of each arbiter. Run release-2:
+       revision B's 8 flops on 6 base leaves, the largest at 8 of 8 sinks,
+       and the fanout check of the sign-off command passed.
    * - R10
      - About 2,800 sinks at fanout 8 need four buffer levels, and the
        farthest bank is 2.7 mm from a north-west clock pin. Slow-corner
