@@ -77,6 +77,7 @@ synthesize -stages $out/stages
 report_results
 if {$units eq "units"} {
   report_cell_usage > $out/units.rpt
+  write_netlist $out/units.v
   exit
 }
 report_cell_usage > $out/cells.rpt

@@ -56,11 +56,6 @@ reference = $(GATESYN) ref --top mru -G NUM_THREADS=$(3) --ignore-assertions \
 # $(call prove,JOB_FILE)
 prove = $(EQCHECK) --config $(1)
 
-# $(call counterexamples,REPORT_JSON,REFERENCE_V,CUBE_FILE) appends the
-# register values of each failing point of a check to CUBE_FILE, one line
-# a point, for the ECO stage's next round.
-counterexamples = tclsh tools/eco_cubes.tcl $(1) $(2) $(3)
-
 # $(call prove_job,TEMPLATE,JOB_FILE)
 comma := ,
 prove_job = sed -e '/^\#/d' -e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" $(1) > $(2)
