@@ -662,7 +662,9 @@ module mru_tb;
     run_case("protocol_lost_a", 1'b0);
     run_case("protocol_lost_b");
 
-    // images whose waits are fixed by their data
+    // Images whose waits are fixed by their data. Revision B must read the
+    // same values, because its guard changes a grant only for a thread that
+    // would otherwise lose a fifth consecutive cycle.
     run_case("block_a");
     expect_max_wait(1);
     run_case("block_b", 1'b0);
@@ -673,6 +675,12 @@ module mru_tb;
     expect_max_wait(1);
     run_case("bank_pairs");
     expect_max_wait(2);
+
+    // A find loses exactly four cycles at one bank, the last three to
+    // sequencer reads. A thread that takes priority after three lost cycles
+    // gives 3.
+    run_case("held_find", 1'b0);
+    expect_max_wait(4);
   endtask
 
   task automatic test_random();

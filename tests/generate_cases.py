@@ -228,6 +228,21 @@ def bank_pairs():
     return image(width, height, mask, marker)
 
 
+def held_find():
+    # Two-level image with seeds at (0, 2) and (2, 2). On the base RTL one
+    # find loses four consecutive cycles at bank 2 (a union write, then three
+    # sequencer reads) and no other requester waits longer than two.
+    mask = [200, 100, 100,
+            200, 200, 200,
+            100, 100, 200,
+            200, 100, 100,
+            100, 200, 200]
+    marker = [0] * 15
+    marker[6] = 100
+    marker[8] = 200
+    return image(3, 5, mask, marker)
+
+
 def random_case(width, height, seed):
     rng = random.Random(seed)
     levels = rng.choice((4, 16, 256))
@@ -252,7 +267,7 @@ CASES = [("workload", workload), ("contention", contention), ("flat", flat), ("c
          ("protocol_evict_a", protocol_evict_a), ("protocol_evict_b", protocol_evict_b),
          ("protocol_evict_c", protocol_evict_c), ("protocol_lost_a", protocol_lost_a),
          ("protocol_lost_b", protocol_lost_b)]
-CASES += [("four_roots", four_roots), ("bank_pairs", bank_pairs)]
+CASES += [("four_roots", four_roots), ("bank_pairs", bank_pairs), ("held_find", held_find)]
 CASES += [("rand_%dx%d_%d" % size, lambda size=size: random_case(*size)) for size in RANDOM_SIZES]
 
 
