@@ -324,15 +324,14 @@ MAX_WAIT.
 The waits of a job depend only on its image, because union-find starts after
 the load and none of its requesters sees port traffic. A 1 x 1 ROI never has
 two requesters at one bank, so its MAX_WAIT is 0. The base RTL gives the
-MAX_WAIT values below for six small images, and the testbench expects them
-exactly. In the block images the mask is 200 inside the block and 0
-elsewhere, and the marker equals the mask. No pixel is then linked and no find
-is dispatched, so every wait is a sequencer read behind a union write. In the
-bank-pair image each pixel at 150 links the two single-pixel roots diagonally
-to its left, which both lie in bank 0, so its retirement writes bank 0 in two
-consecutive cycles. No thread waits four cycles in any of these images, so
-the guard of revision B never acts and gives the same values. The values follow the engine's schedule and
-are updated with it.
+MAX_WAIT values below for seven small images, and the testbench expects them
+exactly on both revisions. In the block images the mask is 200 inside the
+block and 0 elsewhere, and the marker equals the mask. No pixel is then linked
+and no find is dispatched, so every wait is a sequencer read behind a union
+write. In the bank-pair image each pixel at 150 links the two single-pixel
+roots diagonally to its left, which both lie in bank 0, so its retirement
+writes bank 0 in two consecutive cycles. The values follow the engine's
+schedule and are updated with it.
 
 =============  ======  ==================================  ==========================  ========
 Image          ROI     Mask                                Marker                      MAX_WAIT
@@ -345,7 +344,31 @@ Seeded column  4 x 4   200 in column x = 1, 100 elsewhere  100 at (0, 0), 0 else
 Bank pairs     16 x 4  150 at x = 1, 5, 9, 13 on y = 1,    120 where the mask is 200,  2
                        200 at x - 1 on y = 0,              60 where it is 190,
                        190 at x - 1 on y = 2, 5 elsewhere  0 elsewhere
+Held find      3 x 5   200 at (0, 0), (0, 1), (1, 1),      100 at (0, 2), 200 at       4
+                       (2, 1), (2, 2), (0, 3), (1, 4),     (2, 2), 0 elsewhere
+                       (2, 4), 100 elsewhere
 =============  ======  ==================================  ==========================  ========
+
+The data bound four of these values from above. In the row plateau and the
+block images no find is dispatched, so only the sequencer and the union unit
+request. A retirement there writes at most one word into each bank, because
+the row plateau's link write goes to the left neighbour's bank and its own
+word to its own bank, and the block images link nothing. Union writes to one
+bank are then at least two cycles apart (see below), and a sequencer read
+waits at most one cycle. In the bank-pair image each pixel at 150 writes bank
+0 twice in a row, which holds a sequencer read there for two cycles at most,
+but the writes of the background's retirements are not bounded as simply. The
+specification does not fix the cycle in which the sequencer issues a pixel's
+reads relative to the writes of the retirement before, so whether a read meets
+a write at all, which gives 0 or the bound, is measured. So are the waits of
+finds, which the seeded column, the bank pairs and the held find dispatch,
+because a find also yields to the sequencer and to lower threads for as long
+as they request.
+
+In the held-find image, a find of thread 2 reading (2, 4) loses one cycle to a
+union write and three to sequencer reads at bank 2, and it is granted in the
+next cycle, in which the reads have ended (run tests-1). No other requester of
+the image waits more than two cycles.
 
 Revision B adds a starvation guard to every bank port. A thread loses a
 cycle when it requests a bank and is not granted. A thread that has lost four
@@ -407,6 +430,16 @@ Thread i      any requester for four cycles,  4 + 5 + i              12 (thread 
 Sequencer     union writes, starving threads  5 + ``NUM_THREADS``    9
 ============  ==============================  =====================  ==================
 
+Up to the first cycle in which the base would make a thread lose a fifth
+consecutive cycle, revision B grants exactly as the base does. A thread that
+has lost four cycles and that the fixed priority grants anyway wins under the
+guard too, and no other thread at that bank is then starving. On an image
+whose MAX_WAIT on the base is 4 or less revision B therefore reads the same
+MAX_WAIT, and on any other image at least 4. The testbench holds revision B to
+the values of the table above on this ground. The held-find image reads 4
+only if its find is denied priority while it has lost three cycles, and a
+thread that took priority one loss early would read 3.
+
 The bounds are not a guarantee for every image. A bank that takes the writes
 of several retirements while a thread starves, or a thread of lower index
 that starves twice within one wait, makes a wait longer. The measured waits
@@ -415,9 +448,8 @@ on the contention image are given in section 10.
 The union unit bounds the waits of the block images. Each retirement writes
 one word, and a retirement commits only after the writes of the one before
 have landed, so two union writes are at least two cycles apart and a
-sequencer read waits at most one cycle. Whether a read and a write meet at
-all, which makes MAX_WAIT 1 rather than 0, depends on the schedule, so the
-values of the table were measured on the RTL (run bench-3).
+sequencer read waits at most one cycle. The values of the table were measured
+on the RTL (runs bench-3, mutants-2 and tests-1).
 
 5.4  Union unit
 ---------------
