@@ -646,6 +646,7 @@ module mru_tb;
   endtask
 
   task automatic test_directed();
+    // one write a bank per retirement and no find, so at most 1
     run_case("plateau_row");
     expect_max_wait(0);
     run_case("plateau_col", 1'b0);
@@ -664,7 +665,9 @@ module mru_tb;
 
     // Images whose waits are fixed by their data. Revision B must read the
     // same values, because its guard changes a grant only for a thread that
-    // would otherwise lose a fifth consecutive cycle.
+    // would otherwise lose a fifth consecutive cycle. The block images link
+    // nothing, so a sequencer read waits at most one cycle. Whether it meets
+    // a write at all, and how long a find waits, follow the schedule.
     run_case("block_a");
     expect_max_wait(1);
     run_case("block_b", 1'b0);
@@ -673,6 +676,7 @@ module mru_tb;
     expect_max_wait(1);
     run_case("column_seed", 1'b0);
     expect_max_wait(1);
+    // two link writes to bank 0 in a row at each pixel of 150
     run_case("bank_pairs");
     expect_max_wait(2);
 
