@@ -37,4 +37,5 @@ size-1     c8f8ede   rev. B ECO      +0.300    0.00      +0.053    --        -- 
 eco-2      6578880   rev. B ECO      --        --        --        --        --     --           ``eco-2.rst``
 release-2  5d89f2f   sign-off        +1.306    0.00      +0.044    0         0      609,515      ``release-2.rst``
 release-2  5192d83   sign-off, B     +0.368    0.00      +0.044    0         0      612,868      ``release-2.rst``
+tests-1    03d2c1b   RTL bench       --        --        --        --        --     --           ``tests-1.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
