@@ -646,6 +646,7 @@ module mru_tb;
   endtask
 
   task automatic test_directed();
+    // one write a bank per retirement and no find, so at most 1
     run_case("plateau_row");
     expect_max_wait(0);
     run_case("plateau_col", 1'b0);
@@ -662,7 +663,11 @@ module mru_tb;
     run_case("protocol_lost_a", 1'b0);
     run_case("protocol_lost_b");
 
-    // images whose waits are fixed by their data
+    // Images whose waits are fixed by their data. Revision B must read the
+    // same values, because its guard changes a grant only for a thread that
+    // would otherwise lose a fifth consecutive cycle. The block images link
+    // nothing, so a sequencer read waits at most one cycle. Whether it meets
+    // a write at all, and how long a find waits, follow the schedule.
     run_case("block_a");
     expect_max_wait(1);
     run_case("block_b", 1'b0);
@@ -671,8 +676,15 @@ module mru_tb;
     expect_max_wait(1);
     run_case("column_seed", 1'b0);
     expect_max_wait(1);
+    // two link writes to bank 0 in a row at each pixel of 150
     run_case("bank_pairs");
     expect_max_wait(2);
+
+    // A find loses exactly four cycles at one bank, the last three to
+    // sequencer reads. A thread that takes priority after three lost cycles
+    // gives 3.
+    run_case("held_find", 1'b0);
+    expect_max_wait(4);
   endtask
 
   task automatic test_random();
