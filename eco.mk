@@ -60,7 +60,7 @@ eco-base: $(ECO_BASE_DEF)
 
 $(ECO_BASE_DEF): $(FINAL_GDS)
 	mkdir -p $(ECO_BASE)
-	cp $(foreach ext,odb sdc spef,$(RESULTS)/6_final.$(ext)) $(ECO_BASE)/
+	cp $(foreach ext,odb sdc spef v,$(RESULTS)/6_final.$(ext)) $(ECO_BASE)/
 	cp $(RESULTS)/6_final.def $(ECO_BASE_DEF)
 
 # ----------------------------------------------------------------------------
@@ -79,62 +79,46 @@ ECO_WORK    = $(abspath $(ECO_FLOW)/orfs)
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/mru/eco
 ECO_LOGS    = $(ECO_WORK)/logs/ihp-sg13g2/mru/eco
 ECO_REPORTS = $(ECO_FLOW)/reports
-ECO_DUMP    = $(ECO_OUT)/work/new_netlist.txt
-ECO_FILES   = flow/eco.tcl flow/eco_cones.tcl flow/eco_patch.tcl flow/eco_place.tcl
+ECO_POINTS  = $(ECO_OUT)/points
+ECO_EDITS   = $(ECO_POINTS)/edits.tcl
+ECO_FILES   = flow/eco.tcl flow/eco_common.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_size.tcl \
+              flow/scale_spef.py flow/layers.tcl flow/grt_layers.tcl
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_NETLIST))
 
-.PHONY: eco
+.PHONY: eco eco-points
 
 eco: $(ECO_GDS)
 
-$(ECO_DUMP): $(ECO_NETLIST) flow/eco_netlist.tcl
-	mkdir -p $(dir $@)
-	ECO_NETLIST=$(ECO_NETLIST) NETLIST_DUMP=$@ $(call layout_script,flow/eco_netlist.tcl) \
-	  > $(ECO_OUT)/work/new_netlist.log 2>&1 || (tail -20 $(ECO_OUT)/work/new_netlist.log; exit 1)
+# The guard goes in at the nets that carry each bank's requests into its
+# priority chain and each thread's lost cycle. They are found by their
+# function over the named registers, against the unit netlists of both
+# revisions, in which the bank ports keep their own ports. The patched
+# netlist must equal revision B's on the patterns before any command is
+# written; the equivalence checker proves the routed database afterwards.
+eco-points: $(ECO_EDITS)
 
-# The stage's choices rest on simulation patterns. Each round writes the
-# patched netlist, the equivalence checker proves it against the revision B
-# RTL, and the counterexamples of a failed round become patterns of the next,
-# until a round is proved. The last file of counterexamples then drives the
-# stage itself, which makes the proved netlist again and lays it out.
-ECO_REFINE = $(realpath $(BUILD))/eco/refine
-ECO_CUBES  = $(ECO_OUT)/work/counterexamples.txt
-ECO_ROUNDS = 8
-ECO_ENV    = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE_DB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE)/6_final.sdc ECO_FLOW_DIR=$(abspath flow) \
-             ECO_DUMP=$(ECO_DUMP) ECO_REPORTS=$(ECO_REPORTS) ECO_THREADS=$(LAYOUT_CORES)
+$(ECO_EDITS): $(ECO_BASE_DEF) $(NETLIST) $(ECO_NETLIST) flow/eco_points.py flow/netsim.py
+	mkdir -p $(ECO_POINTS)
+	python3 flow/eco_points.py $(ECO_BASE)/6_final.v $(SYNTH_OUT)/units/units.v $(ECO_SYNTH)/units/units.v \
+	  $(ECO_POINTS)/points.txt $@.tmp > $(ECO_POINTS)/points.log 2>&1 || (tail -20 $(ECO_POINTS)/points.log; exit 1)
+	grep '^eco_points:' $(ECO_POINTS)/points.log
+	mv $@.tmp $@
 
-$(ECO_CUBES): $(ECO_BASE_DEF) $(ECO_DUMP) $(ECO_FILES) tools/eco_cubes.tcl tools/equiv.yaml.in
-	test -n "$(realpath $(BUILD))"
-	rm -rf $(ECO_REFINE)
-	mkdir -p $(ECO_REFINE)/in $(ECO_REPORTS)
-	$(call reference,$(ECO_REFINE)/in/ref.v,$(ECO_RTL_LIST),$(NUM_THREADS)) > $(ECO_REFINE)/ref.log 2>&1
-	cp -r $(ECO_SYNTH)/stages $(ECO_REFINE)/in/stages
-	$(call prove_job,tools/equiv.yaml.in,$(ECO_REFINE)/job.yaml)
-	: > $@.tmp
-	for round in $$(seq $(ECO_ROUNDS)); do \
-	  $(ECO_ENV) ECO_CUBES=$@.tmp ECO_NETLIST_OUT=$(ECO_REFINE)/in/net.v \
-	    $(call layout_script,flow/eco.tcl) > $(ECO_REFINE)/round_$$round.log 2>&1 \
-	    || { grep -E '^eco_|Error' $(ECO_REFINE)/round_$$round.log | tail -20; exit 1; }; \
-	  if (cd $(ECO_REFINE) && $(call prove,job.yaml) > prove_$$round.log 2>&1); then \
-	    echo "eco: round $$round proved equal to the revision B RTL"; mv $@.tmp $@; exit 0; \
-	  fi; \
-	  echo "eco: round $$round differs from the revision B RTL"; \
-	  $(call counterexamples,$(ECO_REFINE)/report.json,$(ECO_REFINE)/in/ref.v,$@.tmp) || exit 1; \
-	done; \
-	echo "eco: no round of $(ECO_ROUNDS) was proved"; exit 1
+ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_BASE_DB=$(ECO_BASE_ODB) ECO_BASE_SDC=$(ECO_BASE)/6_final.sdc \
+          ECO_FLOW_DIR=$(abspath flow) ECO_REPORTS=$(ECO_REPORTS) ECO_THREADS=$(LAYOUT_CORES)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_CUBES) flow/eco_route.tcl flow/eco_size.tcl flow/scale_spef.py flow/layers.tcl flow/grt_layers.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_EDITS) $(ECO_FILES)
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	$(ECO_ENV) ECO_CUBES=$(ECO_CUBES) ECO_OUT_DB=$@ \
+	$(ECO_ENV) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_OUT_DB=$@ \
 	  $(call layout_script,flow/eco.tcl) > $(ECO_LOGS)/eco.log 2>&1 \
-	  || (grep -E '^eco_|ERROR|Error' $(ECO_LOGS)/eco.log | tail -30; rm -f $@; exit 1)
+	  || (grep -E '^eco|ERROR|Error' $(ECO_LOGS)/eco.log | tail -30; rm -f $@; exit 1)
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	grep -E '^eco_' $(ECO_LOGS)/eco.log
+	grep -E '^eco' $(ECO_LOGS)/eco.log
 
 $(ECO_GDS): $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
@@ -191,9 +175,10 @@ $(ECO_REPORTS)/hop_%.log: $(ECO_GDS) scripts/hop_slack.tcl
 	  openroad -no_init -exit scripts/hop_slack.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
 	mv $@.tmp $@
 
-$(ECO_REPORTS)/cells.log: $(ECO_GDS) flow/eco_report.tcl
+$(ECO_REPORTS)/cells.log: $(ECO_GDS) flow/eco_report.tcl flow/eco_count.py
+	python3 flow/eco_count.py $(ECO_BASE)/6_final.v $(ECO_FLOW)/6_final.v > $@.tmp
 	BASE_DEF=$(ECO_BASE_DEF) ECO_DEF=$(ECO_DEF) \
-	  openroad -no_init -exit flow/eco_report.tcl > $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
+	  openroad -no_init -exit flow/eco_report.tcl >> $@.tmp 2>&1 || (grep -E 'FAIL|Error' $@.tmp; exit 1)
 	mv $@.tmp $@
 
 .PHONY: eco-report

@@ -945,23 +945,37 @@ revision B no run exceeds 5 cycles, so no run needs an exception (run
 bench-3).
 
 The ECO stage takes revision B into the signed-off base database by script
-and lays out no part of the block again. Every register, macro and output
-cone of the routed netlist is compared with the synthesized revision B
-netlist by simulation over register, port and macro outputs, on random
-patterns and on patterns drawn so that a guard acts. A net of revision B
-that has the base function of a routed net while the loss counts are zero
-takes over those of the routed net's loads that must follow the guard, and
-only the logic in front of it is built from revision B, from the loss counts
-outwards. The routed logic behind the grants stays as it is. The
-equivalence checker proves each candidate netlist against the revision B
-RTL, and the counterexamples of a failed proof become patterns of the next
-round.
+and lays out no part of the block again. It builds the guard at the nets
+where the routed base already carries what the guard reads. Each net is found
+by its function over the named registers, inputs and macro outputs, which are
+compared on random patterns with the bank ports' own ports in a netlist of
+the base that keeps the units apart. The nets are the following:
 
-New cells are placed beside the cells that they connect to, mostly in the
-bank-port strips, and cells that the change leaves dead take new logic where
-their site fits. The loss-count flops are scan flops of the swap's family.
-Each joins an existing clock leaf of its own clock within 100 um that keeps
-at most 8 sinks, and the shortest scan chain with a flop within 300 um,
+* each bank's sequencer request and each thread's request at the bank, where
+  they enter the priority chain
+* each thread's lost cycle, which its wait counter already counts
+
+Where synthesis merged a thread's request into a larger gate, the gate's
+input that carries the thread's bank select is masked, together with the
+thread's grant at that bank. The guard then adds per bank two terms for
+"no thread requests while starving" and one mask for the sequencer and each
+of threads 0 to 2. Thread 3 needs no mask, because every starving thread
+already outranks it. Each thread gets its loss count. The loads of the chain
+input nets move to the masked copies, except the sequencer's wait counter,
+which reads the request together with the grant and must keep the unmasked
+request. Before any command is written, the patched netlist is compared with
+revision B's unit netlist at every register, macro input and output. The
+comparison uses random patterns and, for every bank and pair of threads,
+patterns in which both threads request the bank and the higher one is
+starving. The equivalence checker then proves the routed database against
+the revision B RTL in one run. There is no proof loop, so the stage does not
+depend on patterns to converge.
+
+New cells are placed at the mean place of the cells that they connect to,
+mostly in the bank-port strips. No base cell changes its function. The
+loss-count flops are scan flops of the swap's family. Each joins an
+existing leaf of the free-running register tree within 100 um that keeps at
+most 8 sinks, never an SRAM clock leaf or a leaf behind a clock gate, and the shortest scan chain with a flop within 300 um,
 between two of its flops, so no chain end moves. Every start cell stays
 locked while new cells are legalized and repaired, and the macros, pins,
 clock buffers and power grid are not touched. Only nets whose pins changed

@@ -33,21 +33,12 @@ source $::env(ECO_FLOW_DIR)/layers.tcl
 source $::env(ECO_FLOW_DIR)/grt_layers.tcl
 global_route -start_incremental
 
-source $::env(ECO_FLOW_DIR)/eco_cones.tcl
-source $::env(ECO_FLOW_DIR)/eco_patch.tcl
+# The guard's cells and moved pins come from the point search, which wrote
+# them as commands.
+source $::env(ECO_FLOW_DIR)/eco_common.tcl
+source $::env(ECO_EDITS)
+puts "eco: [dict size $added_cells] cells added, [llength $added_flops] of them registers"
 source $::env(ECO_FLOW_DIR)/eco_place.tcl
-
-# A round of the equivalence loop needs the netlist alone, without the scan
-# outputs, which the RTL ties low.
-if {[info exists ::env(ECO_NETLIST_OUT)]} {
-  foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      odb::dbBTerm_destroy $bterm
-    }
-  }
-  write_verilog $::env(ECO_NETLIST_OUT)
-  exit
-}
 
 source $::env(ECO_FLOW_DIR)/eco_route.tcl
 write_db $::env(ECO_OUT_DB)

@@ -46,13 +46,21 @@ proc kind {master} {
 # Orientations as the database and as DEF name them
 set orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 
+# A base cell that keeps its name but takes a master of another function is
+# a new cell at that place, so it is counted with the added cells. A master
+# of the same function at another drive strength is a resize.
+proc function_of {master} {
+  return [regsub {_[0-9]+$} $master ""]
+}
+
 set counts {}
 foreach kind {cells fill} {
-  foreach figure {added removed resized moved} {
+  foreach figure {added removed resized refunctioned moved} {
     dict set counts $kind,$figure 0
   }
 }
 set added_names {}
+set refunctioned_names {}
 set seen {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -65,7 +73,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $base $name] old_master x y orient
-  if {$old_master ne $master} {
+  if {[function_of $old_master] ne [function_of $master]} {
+    dict incr counts $kind,refunctioned
+    lappend refunctioned_names "$name $old_master $master"
+  } elseif {$old_master ne $master} {
     dict incr counts $kind,resized
   }
   lassign [$inst getLocation] px py
@@ -80,11 +91,21 @@ dict for {name entry} $base {
   }
 }
 foreach kind {cells fill} {
-  puts [format "eco_report: %-5s added %4d, removed %4d, resized %4d, moved %4d" $kind \
-    [dict get $counts $kind,added] [dict get $counts $kind,removed] [dict get $counts $kind,resized] [dict get $counts $kind,moved]]
+  puts [format "eco_report: %-5s new %4d, reused with another function %4d, resized %4d, moved %4d, removed %4d" $kind \
+    [dict get $counts $kind,added] [dict get $counts $kind,refunctioned] [dict get $counts $kind,resized] \
+    [dict get $counts $kind,moved] [dict get $counts $kind,removed]]
 }
-set budget [expr {[dict get $counts cells,added] + [dict get $counts cells,moved]}]
-puts "eco_report: cells added plus moved $budget of at most 200"
+foreach entry $refunctioned_names {
+  puts "eco_report: reused with another function: $entry"
+}
+set budget [expr {[dict get $counts cells,added] + [dict get $counts cells,refunctioned] + [dict get $counts cells,moved]}]
+puts "eco_report: cells new, reused with another function or moved: $budget (limit 200)"
+if {$budget > 200} {
+  puts "FAIL eco_report: $budget cells new, reused with another function or moved, over the limit of 200"
+  set cell_limit_missed 1
+} else {
+  set cell_limit_missed 0
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -156,7 +177,7 @@ foreach name $added_names {
     set failed 1
   }
 }
-if {$failed} {
+if {$failed || $cell_limit_missed} {
   exit 1
 }
-puts "eco_report: PASS"
+puts "eco_report: PASS (cell limit, new flops on existing leaves within 100 um)"

@@ -1,0 +1,720 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_points.py : starvation guard points and patch on the routed base
+# ============================================================================
+
+"""Finds, in the routed base netlist, the nets that carry each bank port's
+requests into its priority chain and each thread's lost cycle, by their
+function over the named registers and inputs, and builds the starvation
+guard at those nets. Writes a report of the points, the patch as layout
+commands, and the list of new cells with their purpose. The patched netlist
+is compared with the revision B netlist on patterns before anything is
+written; the equivalence checker proves the routed result afterwards.
+
+eco_points.py BASE_V BASE_UNITS_V NEW_UNITS_V REPORT EDITS_TCL"""
+
+import collections
+import copy
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netsim  # noqa: E402
+
+PATTERNS    = 4096
+SCENARIO    = 64
+BANKS       = 8
+THREADS     = 4
+FANOUT      = 8
+REQUESTERS  = ['ext', 'union', 'seq'] + ['t%d' % thread for thread in range(THREADS)]
+CUT_INPUTS  = ['ext_req', 'union_req', 'seq_req']
+UNION_FIND  = 'u_union_find'
+PAIRS       = [(low, high) for low in range(THREADS) for high in range(low + 1, THREADS)]
+CHECK_PATTERNS = PATTERNS + BANKS * len(PAIRS) * SCENARIO
+
+
+def port_path(bank):
+    return '%s.g_bank[%d].u_port' % (UNION_FIND, bank)
+
+
+def thread_path(thread):
+    return '%s.g_thread[%d].u_thread' % (UNION_FIND, thread)
+
+
+# ----------------------------------------------------------------------------
+# Libraries and netlists
+# ----------------------------------------------------------------------------
+
+def read_cells():
+    platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'ihp-sg13g2')
+    cells = netsim.read_liberty(os.path.join(platform, 'lib', 'sg13g2_stdcell_slow_1p08V_125C.lib'))
+    sram = os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2', 'libs.ref', 'sg13g2_sram', 'lib')
+    for macro in ('RM_IHPSG13_1P_512x32_c2_bm_bist', 'RM_IHPSG13_1P_1024x64_c2_bm_bist',
+                  'RM_IHPSG13_2P_256x16_c2_bm_bist'):
+        cells.update(netsim.read_liberty(os.path.join(sram, '%s_slow_1p08V_125C.lib' % macro)))
+    return cells
+
+
+def signature_index(simulator, netlist, mask):
+    """Nets by value, with the polarity in which each carries it. Tie cells
+    and constants are left out, since they carry no function."""
+    index = collections.defaultdict(list)
+    for net, value in simulator.values.items():
+        if net.startswith("1'b"):
+            continue
+        driver = netlist.driver.get(net)
+        if driver and netlist.cells[driver[0]][0].startswith('sg13g2_tie'):
+            continue
+        index[value].append((net, '+'))
+        index[value ^ mask].append((net, '-'))
+    return index
+
+
+class Design:
+    """A netlist with its simulator, which can be run again with cut
+    points: nets whose values are drawn afresh, so that a bank's wide
+    request terms take both values often."""
+
+    def __init__(self, netlist, cells, held=None, lazy=False):
+        self.netlist = netlist
+        self.cells = cells
+        self.cuts = {}
+        self.held = held
+        self.lazy = lazy
+        self.run()
+
+    def run(self):
+        count = CHECK_PATTERNS if self.held else PATTERNS
+        self.sim = netsim.Simulator(self.netlist, self.cells, count, self.held)
+        self.sim.values.update(self.cuts)
+        self.mask = self.sim.mask
+        if not self.lazy:
+            self.sim.evaluate_all()
+            self.index = signature_index(self.sim, self.netlist, self.mask)
+
+    def value(self, net):
+        return self.sim.value(net)
+
+    def port(self, path, pin):
+        return self.sim.value(self.netlist.port_nets['%s.%s' % (path, pin)])
+
+    def matches(self, value):
+        return self.index.get(value, [])
+
+    def fanout(self, net):
+        return len(self.netlist.loads.get(net, []))
+
+    def master(self, net):
+        driver = self.netlist.driver.get(net)
+        return self.netlist.cells[driver[0]][0] if driver else 'leaf'
+
+
+def cut_inputs(designs, reference):
+    """Draws each bank's external, union and sequencer requests afresh in
+    every design, at every net that carries them in either polarity."""
+    cuts = []
+    for bank in range(BANKS):
+        for pin in CUT_INPUTS:
+            value = reference.port(port_path(bank), pin)
+            fresh = netsim.leaf_patterns('cut:%d.%s' % (bank, pin), PATTERNS)
+            cuts.append((value, fresh))
+    for design in designs:
+        design.cuts = {}
+        for value, fresh in cuts:
+            for net, polarity in design.matches(value):
+                design.cuts[net] = fresh if polarity == '+' else fresh ^ design.mask
+        design.run()
+
+
+# ----------------------------------------------------------------------------
+# Functions of the bank ports
+# ----------------------------------------------------------------------------
+
+def bank_select(design, thread, bank):
+    """The thread's node selects the bank: node bits 6, 1 and 0."""
+    path = port_path(bank)
+    mask = design.mask
+    value = mask
+    for position, bit in ((2, 6), (1, 1), (0, 0)):
+        node = design.port(path, 'thread_node[%d]' % (thread * 12 + bit))
+        value &= node if (bank >> position) & 1 else node ^ mask
+    return value
+
+
+def requests(design, bank):
+    path = port_path(bank)
+    found = {
+        'ext': design.port(path, 'ext_req'),
+        'union': design.port(path, 'union_req'),
+        'seq': design.port(path, 'seq_req'),
+    }
+    for thread in range(THREADS):
+        found['t%d' % thread] = design.port(path, 'thread_req[%d]' % thread) & bank_select(design, thread, bank)
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Points in the routed base
+# ----------------------------------------------------------------------------
+
+def chain_point(base, candidates):
+    """Of the nets that carry one request, the one that the others derive
+    from through buffers and inverters; the priority chain reads it."""
+    names = {net for net, polarity in candidates}
+    roots = []
+    for net, polarity in candidates:
+        driver = base.netlist.driver.get(net)
+        if driver:
+            master, connections = base.netlist.cells[driver[0]]
+            if master.startswith(('sg13g2_buf', 'sg13g2_inv')) and connections.get('A') in names:
+                continue
+        roots.append((net, polarity))
+    return sorted(roots)[0] if roots else None
+
+
+def describe(design, net, polarity):
+    fanout = design.fanout(net)
+    return '%s%s (%s, fanout %d, free %d)' % (polarity, net, design.master(net).replace('sg13g2_', ''),
+                                            fanout, max(0, FANOUT - fanout))
+
+
+def merged_points(base, units, bank, thread):
+    """Where synthesis merged a thread's request into a larger gate, the
+    gate's input that carries the bank select is the point, as long as
+    another input of the same gate carries the thread's request."""
+    path = port_path(bank)
+    request_nets = {net: polarity for net, polarity in base.matches(units.port(path, 'thread_req[%d]' % thread))}
+    select_nets = {net: polarity for net, polarity in base.matches(bank_select(units, thread, bank))}
+    found = []
+    for net, polarity in sorted(select_nets.items()):
+        for instance, pin in base.netlist.loads.get(net, []):
+            master, connections = base.netlist.cells[instance]
+            if any(other in request_nets for other_pin, other in connections.items() if other_pin != pin):
+                found.append((instance, pin, net, polarity))
+    return found
+
+
+def find_points(base, units, plain, plain_units, contended, contended_units, report):
+    points = {}
+    report.append('Bank ports: nets that feed the priority chain, by requester')
+    report.append('(+ carries the request, - its complement; free is the fanout left of 8)')
+    for bank in range(BANKS):
+        functions = requests(units, bank)
+        report.append('bank %d' % bank)
+        for requester in REQUESTERS:
+            candidates = base.matches(functions[requester])
+            point = chain_point(base, candidates)
+            others = [describe(base, net, polarity) for net, polarity in candidates if (net, polarity) != point]
+            if point is None and requester.startswith('t'):
+                thread = int(requester[1:])
+                merged = merged_points(base, units, bank, thread) if thread < THREADS - 1 else []
+                if not merged and thread < THREADS - 1:
+                    raise SystemExit('eco_points: no point carries the %s request of bank %d' % (requester, bank))
+                points[(bank, requester)] = ('pins', merged)
+                path = port_path(bank)
+                request_nets = base.matches(units.port(path, 'thread_req[%d]' % thread))
+                select_nets = base.matches(bank_select(units, thread, bank))
+                points[('form', bank, thread)] = (sorted(request_nets, key=lambda e: (base.fanout(e[0]), e))[0],
+                                                  sorted(select_nets, key=lambda e: (base.fanout(e[0]), e))[0])
+
+                report.append('  %-5s merged into %s' % (requester, ', '.join(
+                    '%s/%s (select %s)' % (instance, pin, describe(base, net, polarity))
+                    for instance, pin, net, polarity in merged) or 'other gates, and needs no mask'))
+                # The merged request also forms the thread's grant at the
+                # bank, which takes the mask as a whole.
+                if thread == THREADS - 1:
+                    continue
+                grant = chain_point(contended, contended.matches(
+                    contended_units.port(path, 'thread_gnt[%d]' % thread)))
+                if grant is None:
+                    raise SystemExit('eco_points: no net carries the thread %d grant of bank %d' % (thread, bank))
+                points[('grant', bank, thread)] = grant
+                report.append('  %-5s grant at %s' % ('', describe(base, *grant)))
+                continue
+            if point is None and requester == 'seq':
+                raise SystemExit('eco_points: no net carries the sequencer request of bank %d' % bank)
+            if point is not None and requester not in ('ext', 'union'):
+                points[(bank, requester)] = ('net',) + point
+            report.append('  %-5s %-44s %s' % (requester, describe(base, *point) if point else 'none',
+                                               ('copies: ' + ', '.join(others[:4]) + (' ...' if len(others) > 4 else ''))
+                                               if others else ''))
+    for bank in range(BANKS):
+        grant = plain_units.port(port_path(bank), 'seq_gnt')
+        points[('seq_grant', bank)] = {net for net, polarity in plain.matches(grant)}
+    report.append('')
+    report.append('Threads: request, bank select, lost cycle and first wait bit')
+    for thread in range(THREADS):
+        path = thread_path(thread)
+        request_nets = base.matches(units.port(path, 'bank_req'))
+        request_names = {net for net, _ in request_nets}
+        lost_nets = []
+        for design, reference in ((base, units), (plain, plain_units)):
+            lost = reference.port(path, 'bank_req') & (reference.port(path, 'bank_gnt') ^ reference.mask)
+            lost_nets = [entry for entry in design.matches(lost) if entry[0] not in request_names]
+            if lost_nets:
+                break
+        if not lost_nets:
+            raise SystemExit('eco_points: no net carries the lost cycle of thread %d' % thread)
+        # The loss count loads the lost cycle twice, so the copy with most
+        # free fanout is taken.
+        lost_net = sorted(lost_nets, key=lambda entry: (base.fanout(entry[0]), entry[0]))[0]
+        points[('lost', thread)] = lost_net
+        report.append('thread %d' % thread)
+        report.append('  request     %s' % ', '.join(describe(base, *entry) for entry in request_nets[:4]))
+        selects = []
+        for bank in range(BANKS):
+            nets = base.matches(bank_select(units, thread, bank))
+            selects.append('%d:%s' % (bank, nets[0][1] + nets[0][0] if nets else 'none'))
+        report.append('  bank select %s' % ' '.join(selects))
+        report.append('  lost cycle  %s' % ', '.join(describe(base, *entry) for entry in lost_nets[:5]))
+        report.append('  loss count  reads %s' % describe(base, *lost_net))
+    report.append('')
+    return points
+
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+class Patch:
+    """New cells and changed pin connections on a copy of the base
+    netlist. Every new cell has a purpose, which the report lists."""
+
+    def __init__(self, netlist, cells):
+        self.netlist = netlist
+        self.cells = cells
+        self.new_cells = []
+        self.new_nets = []
+        self.rewires = []
+        self.masks = {}
+        self.copies = {}
+
+    def net(self, hint):
+        name = 'eco_%s' % hint
+        self.new_nets.append(name)
+        return name
+
+    def cell(self, master, name, pins, purpose, output_pins=('X', 'Y')):
+        connections = {}
+        for pin, net in pins.items():
+            connections[pin] = net
+        self.netlist.cells[name] = ('sg13g2_' + master, connections)
+        cell = self.cells['sg13g2_' + master]
+        for pin, net in connections.items():
+            if pin in cell.outputs:
+                self.netlist.driver[net] = (name, pin)
+            else:
+                self.netlist.loads.setdefault(net, []).append((name, pin))
+        self.new_cells.append((name, 'sg13g2_' + master, dict(connections), purpose))
+        return name
+
+    def masked_copy(self, bank, thread, source, polarity, kind, control):
+        """The source net masked for a thread at a bank, made once."""
+        key = (bank, thread, source)
+        if key in self.copies:
+            return self.copies[key]
+        index = sum(1 for other in self.copies if other[:2] == (bank, thread))
+        out = self.net('b%d_t%d_masked%d' % (bank, thread, index))
+        name = 'eco_b%d_t%d_mask%d' % (bank, thread, index)
+        purpose = 'bank %d: thread %d request masked%s' % (bank, thread, '' if polarity == '+' else ', complement')
+        if kind == 'block' and polarity == '+':
+            self.cell('nor2b_1', name, {'A': control, 'B_N': source, 'Y': out}, purpose)
+        elif kind == 'block':
+            self.cell('or2_1', name, {'A': control, 'B': source, 'X': out}, purpose)
+        elif polarity == '+':
+            self.cell('and2_1', name, {'A': source, 'B': control, 'X': out}, purpose)
+        else:
+            self.cell('nand2b_1', name, {'A_N': source, 'B': control, 'Y': out}, purpose)
+        self.copies[key] = out
+        return out
+
+    def undo(self):
+        instance, pin, old, new = self.rewires.pop()
+        master, connections = self.netlist.cells[instance]
+        self.netlist.loads[new].remove((instance, pin))
+        connections[pin] = old
+        self.netlist.loads.setdefault(old, []).append((instance, pin))
+
+    def drop_unused(self):
+        """Masked copies that no pin took are removed again."""
+        for key, net in list(self.copies.items()):
+            if self.netlist.loads.get(net):
+                continue
+            name = self.netlist.driver.pop(net)[0]
+            master, connections = self.netlist.cells.pop(name)
+            for pin, other in connections.items():
+                if other != net:
+                    self.netlist.loads[other].remove((name, pin))
+            self.new_cells = [cell for cell in self.new_cells if cell[0] != name]
+            self.new_nets.remove(net)
+            del self.copies[key]
+
+    def rewire(self, instance, pin, net):
+        master, connections = self.netlist.cells[instance]
+        old = connections[pin]
+        self.netlist.loads[old].remove((instance, pin))
+        connections[pin] = net
+        self.netlist.loads.setdefault(net, []).append((instance, pin))
+        self.rewires.append((instance, pin, old, net))
+
+
+def reset_nets(base):
+    """For each thread, the reset net of its own registers with most free
+    fanout, for the two new registers. Registers without a reset have their
+    reset pin on a tie cell, which is left out."""
+    found = {}
+    for thread in range(THREADS):
+        prefix = thread_path(thread) + '.'
+        nets = {connections['RESET_B'] for name, (master, connections) in base.netlist.cells.items()
+                if name.startswith(prefix) and 'RESET_B' in connections
+                and not base.master(connections['RESET_B']).startswith('sg13g2_tie')}
+        found[thread] = sorted(nets, key=lambda net: (base.fanout(net), net))[0]
+    return found
+
+
+def build_patch(base, points, cells, resets):
+    netlist = base.netlist
+    patch = Patch(netlist, cells)
+    starving = {}
+
+    # Loss count of each thread
+    for thread in range(THREADS):
+        path = thread_path(thread)
+        tag = 'lc%d' % thread
+        lost, polarity = points[('lost', thread)]
+        wait0 = '%s.wait_count[0]' % path
+        count = ['%s.loss_count[%d]' % (path, bit) for bit in range(2)]
+        count_n = patch.net('%s_q0_n' % tag)
+        next_bits = [patch.net('%s_d%d' % (tag, bit)) for bit in range(2)]
+        patch.cell('sdfrbp_1', '%s.loss_count[0]$_DFFE_PP0P_' % path,
+                   {'D': next_bits[0], 'Q': count[0], 'Q_N': count_n, 'RESET_B': resets[thread]},
+                   'thread %d loss count, bit 0' % thread)
+        patch.cell('sdfrbpq_1', '%s.loss_count[1]$_DFFE_PP0P_' % path,
+                   {'D': next_bits[1], 'Q': count[1], 'RESET_B': resets[thread]},
+                   'thread %d loss count, bit 1' % thread)
+        step0 = patch.net('%s_s0' % tag)
+        patch.cell('a21o_1', 'eco_%s_s0' % tag, {'A1': count_n, 'A2': wait0, 'B1': count[1], 'X': step0},
+                   'thread %d: bit 0 sets on a loss after the first, and from 2' % thread)
+        any_count = patch.net('%s_any' % tag)
+        patch.cell('or2_1', 'eco_%s_any' % tag, {'A': count[0], 'B': count[1], 'X': any_count},
+                   'thread %d: count is not zero' % thread)
+        if polarity == '+':
+            patch.cell('and2_1', 'eco_%s_d0' % tag, {'A': lost, 'B': step0, 'X': next_bits[0]},
+                       'thread %d: bit 0 next, cleared on a cycle without loss' % thread)
+            patch.cell('and2_1', 'eco_%s_d1' % tag, {'A': lost, 'B': any_count, 'X': next_bits[1]},
+                       'thread %d: bit 1 next, cleared on a cycle without loss' % thread)
+        else:
+            patch.cell('nor2b_1', 'eco_%s_d0' % tag, {'A': lost, 'B_N': step0, 'Y': next_bits[0]},
+                       'thread %d: bit 0 next, cleared on a cycle without loss' % thread)
+            patch.cell('nor2b_1', 'eco_%s_d1' % tag, {'A': lost, 'B_N': any_count, 'Y': next_bits[1]},
+                       'thread %d: bit 1 next, cleared on a cycle without loss' % thread)
+        # Sixteen guard inputs read the starving flag, two in each bank.
+        copies = []
+        for copy in range(2):
+            net = patch.net('%s_starving%d' % (tag, copy))
+            patch.cell('and2_1', 'eco_%s_starving%d' % (tag, copy), {'A': count[0], 'B': count[1], 'X': net},
+                       'thread %d starving (count at 3), banks %d to %d' % (thread, 4 * copy, 4 * copy + 3))
+            copies.append(net)
+        starving[thread] = copies
+
+    # Guard of each bank port
+    for bank in range(BANKS):
+        tag = 'b%d' % bank
+        flag = [starving[thread][bank // 4] for thread in range(THREADS)]
+
+        # Each thread's request in true polarity, for the starving terms
+        request = {}
+        for thread in range(THREADS):
+            point = points[(bank, 't%d' % thread)]
+            if point[0] == 'net' and point[2] == '+':
+                request[thread] = point[1]
+                continue
+            net = patch.net('%s_t%d' % (tag, thread))
+            if point[0] == 'net':
+                patch.cell('inv_1', 'eco_%s_t%d_true' % (tag, thread), {'A': point[1], 'Y': net},
+                           'bank %d: thread %d request in true polarity' % (bank, thread))
+            else:
+                thread_request, select = points[('form', bank, thread)]
+                pins = {'A': thread_request[0], 'B': select[0], 'X': net}
+                master = 'and2_1'
+                if thread_request[1] == '-' and select[1] == '+':
+                    pins, master = {'A': thread_request[0], 'B_N': select[0], 'Y': net}, 'nor2b_1'
+                elif thread_request[1] == '+' and select[1] == '-':
+                    pins, master = {'A': select[0], 'B_N': thread_request[0], 'Y': net}, 'nor2b_1'
+                elif thread_request[1] == '-' and select[1] == '-':
+                    pins, master = {'A': thread_request[0], 'B': select[0], 'Y': net}, 'nor2_1'
+                patch.cell(master, 'eco_%s_t%d_form' % (tag, thread), pins,
+                           'bank %d: thread %d request, which synthesis merged into the chain' % (bank, thread))
+            request[thread] = net
+
+        calm = []
+        for half in range(2):
+            first, second = 2 * half, 2 * half + 1
+            net = patch.net('%s_calm%d' % (tag, half))
+            patch.cell('a22oi_1', 'eco_%s_calm%d' % (tag, half),
+                       {'A1': flag[first], 'A2': request[first], 'B1': flag[second], 'B2': request[second], 'Y': net},
+                       'bank %d: neither thread %d nor %d requests while starving' % (bank, first, second))
+            calm.append(net)
+
+        # What masks each requester: the sequencer yields to any starving
+        # thread, thread i to a starving thread above it while not starving
+        # itself. Thread 3 is below every other thread, so it needs none.
+        masks = {}
+        not_starving1 = patch.net('%s_s1n' % tag)
+        patch.cell('nand2_1', 'eco_%s_s1n' % tag, {'A': flag[1], 'B': request[1], 'Y': not_starving1},
+                   'bank %d: thread 1 does not request while starving' % bank)
+        block0 = patch.net('%s_t0_block' % tag)
+        patch.cell('a21oi_1', 'eco_%s_t0_block' % tag,
+                   {'A1': not_starving1, 'A2': calm[1], 'B1': flag[0], 'Y': block0},
+                   'bank %d: thread 0 yields to a starving thread 1, 2 or 3' % bank)
+        masks['t0'] = ('block', block0)
+        block1 = patch.net('%s_t1_block' % tag)
+        patch.cell('nor2_1', 'eco_%s_t1_block' % tag, {'A': flag[1], 'B': calm[1], 'Y': block1},
+                   'bank %d: thread 1 yields to a starving thread 2 or 3' % bank)
+        masks['t1'] = ('block', block1)
+        allow2 = patch.net('%s_t2_allow' % tag)
+        patch.cell('nand3b_1', 'eco_%s_t2_allow' % tag, {'A_N': flag[2], 'B': flag[3], 'C': request[3], 'Y': allow2},
+                   'bank %d: thread 2 yields to a starving thread 3' % bank)
+        masks['t2'] = ('allow', allow2)
+
+        seq_kind, seq_net, seq_polarity = points[(bank, 'seq')]
+        seq_masked = patch.net('%s_seq' % tag)
+        if seq_polarity == '+':
+            patch.cell('and3_1', 'eco_%s_seq' % tag, {'A': seq_net, 'B': calm[0], 'C': calm[1], 'X': seq_masked},
+                       'bank %d: sequencer request masked by a starving thread' % bank)
+        else:
+            patch.cell('nand3b_1', 'eco_%s_seq' % tag, {'A_N': seq_net, 'B': calm[0], 'C': calm[1], 'Y': seq_masked},
+                       'bank %d: sequencer request masked by a starving thread, complement' % bank)
+        # The sequencer's wait counter reads the request with the grant, and
+        # keeps the request unmasked: it waits while a starving thread wins.
+        grant_nets = points[('seq_grant', bank)]
+        seq_loads = []
+        for instance, pin in netlist.loads.get(seq_net, []):
+            master, connections = netlist.cells[instance]
+            inputs = [net for other, net in connections.items() if other != pin and other not in cells[master].outputs]
+            if any(net in grant_nets for net in inputs):
+                print('eco_points: bank %d keeps %s/%s on the unmasked sequencer request' % (bank, instance, pin))
+                continue
+            seq_loads.append((instance, pin))
+        moves = [(seq_loads, seq_masked)]
+
+        for thread in range(3):
+            kind, net = masks['t%d' % thread]
+            patch.masks[(bank, thread)] = (kind, net)
+            point = points[(bank, 't%d' % thread)]
+            if point[0] == 'net':
+                targets = [(point[1], point[2], [(instance, pin) for instance, pin in netlist.loads.get(point[1], [])])]
+            else:
+                targets = [(select, polarity, [(instance, pin)]) for instance, pin, select, polarity in point[1]]
+                grant, grant_polarity = points[('grant', bank, thread)]
+                targets.append((grant, grant_polarity, list(netlist.loads.get(grant, []))))
+            for source, polarity, loads in targets:
+                moves.append((loads, patch.masked_copy(bank, thread, source, polarity, kind, net)))
+
+        new_names = {name for name, _, _, _ in patch.new_cells}
+        for loads, net in moves:
+            for instance, pin in loads:
+                if instance not in new_names:
+                    patch.rewire(instance, pin, net)
+    return patch
+
+
+# ----------------------------------------------------------------------------
+# Comparison with revision B
+# ----------------------------------------------------------------------------
+
+def cone_registers(netlist, cells, net):
+    seen = set()
+    found = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        driver = netlist.driver.get(current)
+        if not driver:
+            continue
+        master, connections = netlist.cells[driver[0]]
+        if cells[master].sequential:
+            found.add(netsim.register_name(driver[0]))
+            continue
+        stack.extend(net for pin, net in connections.items() if pin not in cells[master].outputs)
+    return found
+
+
+def contention_patterns(units_netlist, cells):
+    """Patterns beyond the random ones in which two threads request one bank
+    and the higher one is starving, with the bank's external and union
+    requesters idle, and the sequencer idle in half of them, for every bank
+    and pair of threads. Random patterns
+    seldom reach a low-priority grant, since the external requests of a bank
+    are an OR of many registers."""
+    held = {}
+
+    def hold(register, start, value, width=SCENARIO):
+        key = 'reg:' + register
+        care, bits = held.get(key, (0, 0))
+        segment = ((1 << width) - 1) << start
+        held[key] = (care | segment, (bits & ~segment) | (segment if value else 0))
+
+    start = PATTERNS
+    for bank in range(BANKS):
+        idle = set()
+        for pin in ('ext_req', 'union_req'):
+            idle |= cone_registers(units_netlist, cells, units_netlist.port_nets['%s.%s' % (port_path(bank), pin)])
+        sequencer = cone_registers(units_netlist, cells, units_netlist.port_nets['%s.seq_req' % port_path(bank)])
+        for low, high in PAIRS:
+            for register in idle:
+                hold(register, start, 0)
+            for register in sequencer:
+                hold(register, start, 0, SCENARIO // 2)
+            for thread in (low, high):
+                path = thread_path(thread)
+                hold('%s.state[0]' % path, start, 1)
+                hold('%s.state[1]' % path, start, 0)
+                for position, bit in ((2, 6), (1, 1), (0, 0)):
+                    hold('%s.address[%d]' % (path, bit), start, (bank >> position) & 1)
+            for bit in range(2):
+                hold('%s.loss_count[%d]' % (thread_path(high), bit), start, 1)
+            start += SCENARIO
+    return held
+
+
+def endpoints(design, select=None):
+    """Values at the register data and reset inputs, macro inputs and output
+    ports, or at those whose key contains one of the words in select. A
+    register without a reset pin reads as never reset."""
+    found = {}
+    netlist = design.netlist
+
+    def wanted(key):
+        return select is None or any(word in key for word in select)
+
+    for name, (master, connections) in netlist.cells.items():
+        cell = design.cells[master]
+        if cell.sequential and 'D' in connections:
+            key = 'reg:' + netsim.register_name(name)
+            if wanted(key):
+                found[key] = design.value(connections['D'])
+                reset = connections.get('RESET_B')
+                found['reset:' + key[4:]] = design.value(reset) if reset else design.mask
+        elif master.startswith('RM_IHPSG13'):
+            for pin, net in connections.items():
+                key = 'macro:%s/%s' % (name, pin)
+                if pin not in cell.outputs and not pin.rstrip('0123456789[]').endswith('CLK') and wanted(key):
+                    found[key] = design.value(net)
+    for port in netlist.outputs:
+        key = 'port:' + port
+        if wanted(key) and not port.startswith('scan_out'):
+            found[key] = design.value(netlist.find(port))
+    return found
+
+
+def compare(patched, reference, select=None):
+    have = endpoints(patched, select)
+    want = endpoints(reference, select)
+    missing = sorted(set(want) - set(have))
+    extra = sorted(set(have) - set(want))
+    differ = sorted(key for key in set(have) & set(want) if have[key] != want[key])
+    return differ, missing, extra
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    if len(sys.argv) != 6:
+        raise SystemExit(__doc__)
+    base_file, units_file, new_units_file, report_file, edits_file = sys.argv[1:]
+    cells = read_cells()
+    base_netlist = netsim.flatten(netsim.read_verilog(base_file), 'mru', cells)
+    units_netlist = netsim.flatten(netsim.read_verilog(units_file), 'mru', cells)
+    plain = Design(base_netlist, cells)
+    plain_units = Design(units_netlist, cells)
+    base = Design(base_netlist, cells)
+    units = Design(units_netlist, cells)
+    cut_inputs([base, units], units)
+
+    report = []
+    held = contention_patterns(units_netlist, cells)
+    contended = Design(base_netlist, cells, held)
+    contended_units = Design(units_netlist, cells, held)
+    points = find_points(base, units, plain, plain_units, contended, contended_units, report)
+
+    patched_netlist = copy.deepcopy(base_netlist)
+    patched_base = Design(patched_netlist, cells)
+    patch = build_patch(patched_base, points, cells, reset_nets(patched_base))
+    new_units_netlist = netsim.flatten(netsim.read_verilog(new_units_file), 'mru', cells)
+    reference = Design(new_units_netlist, cells, held, lazy=True)
+    differ, missing, extra = compare(Design(patched_netlist, cells, held, lazy=True), reference)
+    plain_differ = compare(Design(patched_netlist, cells), Design(new_units_netlist, cells))[0]
+    differ = sorted(set(differ) | set(plain_differ))
+    report.append('Comparison with the revision B netlist on %d random and %d contention patterns: '
+                  '%d endpoints differ, %d missing, %d extra'
+                  % (PATTERNS, CHECK_PATTERNS - PATTERNS, len(differ), len(missing), len(extra)))
+    report.extend('  differs: %s' % key for key in differ[:20])
+    report.extend('  missing: %s' % key for key in missing[:20])
+    report.extend('  extra: %s' % key for key in extra[:20])
+    report.append('')
+    report.append('New cells: %d, of which %d registers; pins moved to a masked net: %d'
+                  % (len(patch.new_cells), sum(1 for cell in patch.new_cells if cells[cell[1]].sequential),
+                     len(patch.rewires)))
+    for name, master, connections, purpose in patch.new_cells:
+        report.append('  %-48s %-18s %s' % (name, master, purpose))
+    report.append('')
+    report.append('Pins moved to a masked net')
+    for instance, pin, old, new in patch.rewires:
+        report.append('  %s/%s from %s to %s' % (instance, pin, old, new))
+    with open(report_file, 'w') as handle:
+        handle.write('\n'.join(report) + '\n')
+    if differ or missing or extra:
+        raise SystemExit('eco_points: the patched netlist differs from revision B, see %s' % report_file)
+    write_edits(patch, cells, edits_file)
+    print('eco_points: %d new cells, %d registers, %d pins moved, netlist equal to revision B on %d patterns'
+          % (len(patch.new_cells), sum(1 for cell in patch.new_cells if cells[cell[1]].sequential),
+             len(patch.rewires), CHECK_PATTERNS))
+
+
+def tcl_word(text):
+    return '{%s}' % text
+
+
+def write_edits(patch, cells, path):
+    """The patch as layout commands. Every net that a new cell or a moved
+    pin touches is listed, so that the router takes only those again."""
+    lines = ['# Generated by flow/eco_points.py from the routed base and revision B netlists.',
+             'set block [ord::get_db_block]',
+             'set db    [ord::get_db]',
+             'set added_cells {}',
+             'set added_flops {}',
+             'set touched_nets {}',
+             'proc eco_net {name} {',
+             '  set block [ord::get_db_block]',
+             '  set net [$block findNet $name]',
+             '  if {$net eq "NULL"} {',
+             '    set net [odb::dbNet_create $block $name]',
+             '  }',
+             '  dict set ::touched_nets $name 1',
+             '  return $net',
+             '}',
+             '']
+    for name, master, connections, purpose in patch.new_cells:
+        lines.append('set inst [odb::dbInst_create $block [$db findMaster %s] %s]' % (master, tcl_word(name)))
+        lines.append('dict set added_cells %s 1' % tcl_word(name))
+        if cells[master].sequential:
+            lines.append('lappend added_flops $inst')
+        for pin in sorted(connections):
+            lines.append('[$inst findITerm %s] connect [eco_net %s]' % (pin, tcl_word(connections[pin])))
+    for instance, pin, old, new in patch.rewires:
+        lines.append('set iterm [[$block findInst %s] findITerm %s]' % (tcl_word(instance), pin))
+        lines.append('$iterm disconnect')
+        lines.append('eco_net %s' % tcl_word(old))
+        lines.append('$iterm connect [eco_net %s]' % tcl_word(new))
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+
+if __name__ == '__main__':
+    main()
