@@ -290,7 +290,7 @@ class Patch:
         self.copies = {}
 
     def net(self, hint):
-        name = 'eco_%s' % hint
+        name = 'eco_net_%s' % hint
         self.new_nets.append(name)
         return name
 
