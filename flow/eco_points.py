@@ -678,6 +678,10 @@ def main():
 
 
 def tcl_word(text):
+    """A name as the database holds it: hierarchical names from synthesis
+    keep their brackets escaped, as the base's registers and their nets do."""
+    if '.' in text:
+        text = text.replace('[', '\\[').replace(']', '\\]')
     return '{%s}' % text
 
 
