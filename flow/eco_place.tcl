@@ -33,53 +33,71 @@ set center [mean_point $start]
 dict for {name points} $targets {
   dict set targets $name [expr {[llength $points] ? [mean_point $points] : $center}]
 }
-for {set round 0} {$round < 20} {incr round} {
-  dict for {name place} $targets {
-    set points {}
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
-      if {[llength [$net getITerms]] > 16} continue
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {[$inst getName] eq $name || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-        if {[dict exists $targets [$inst getName]]} {
-          lappend points [dict get $targets [$inst getName]]
-        } else {
-          lappend points [location $inst]
+# A few rounds move each cell that is not fixed to the mean place of its
+# neighbours, new ones at their present targets.
+proc settle {targets fixed} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < 20} {incr round} {
+    dict for {name place} $targets {
+      if {[dict exists $fixed $name]} continue
+      set points {}
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getITerms]] > 16} continue
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {[$inst getName] eq $name || [string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+          if {[dict exists $targets [$inst getName]]} {
+            lappend points [dict get $targets [$inst getName]]
+          } else {
+            lappend points [location $inst]
+          }
         }
       }
-    }
-    if {[llength $points]} {
-      dict set targets $name [mean_point $points]
+      if {[llength $points]} {
+        dict set targets $name [mean_point $points]
+      }
     }
   }
+  return $targets
 }
+set targets [settle $targets {}]
 
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
 set margin [expr {round(3.0 * $dbu)}]
-dict for {name place} $targets {
-  lassign $place x y
-  foreach box $macros {
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-    set moves [list \
-      [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
-      [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
-      [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
-      [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+proc off_macros {targets} {
+  global macros margin
+  dict for {name place} $targets {
+    lassign $place x y
+    foreach box $macros {
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+      set moves [list \
+        [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    dict set targets $name [list $x $y]
   }
-  dict set targets $name [list $x $y]
+  return $targets
 }
+set targets [off_macros $targets]
 
 # ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
 
 # An added register joins the nearest leaf of the free-running register
-# tree that keeps at most 8 sinks, within 100 um. Leaves behind a clock gate
-# and SRAM clock leaves are left out, the latter so that the macros' clock
-# arrival stays as it was. No clock buffer is added or moved.
+# tree within 100 um that keeps at most 7 sinks, or 8 where none within
+# reach has room for a seventh. Leaves behind a clock gate and SRAM clock
+# leaves are left out, the latter so that the macros' clock arrival stays as
+# it was. No clock buffer is added or moved. The register then goes within
+# 8 um of its leaf buffer, on the way to its logic: placed at its logic,
+# 35 um from the buffer, such a register had the latest clock arrival of the
+# block and raised the register skew by over 20 ps. The new logic keeps
+# the places found above, beside the arbitration logic that it joins.
 set leaves {}
 set sram_leaves {}
 foreach inst [$block getInsts] {
@@ -101,18 +119,22 @@ foreach net [dict keys $sram_leaves] {
 
 set anchors {}
 set register_clock [clock_root [[[$block findInst [lindex [lmap inst [$block getInsts] { expr {[string match *.wait_count* [$inst getName]] ? [$inst getName] : [continue]} }] 0]] findITerm CLK] getNet]]
+set pull [expr {round(8.0 * $dbu)}]
 foreach flop $added_flops {
   set name [$flop getName]
   lassign [dict get $targets $name] x y
   set best ""
-  dict for {net buffer} $leaves {
-    if {[sink_count [$block findNet $net]] >= 8} continue
-    lassign [location $buffer] bx by
-    set distance [expr {hypot($bx - $x, $by - $y)}]
-    if {$distance > $reach || ($best ne "" && $distance >= $best)} continue
-    if {[clock_root [$block findNet $net]] ne $register_clock || [llength [clock_gates [$block findNet $net]]]} continue
-    set best $distance
-    set chosen $net
+  foreach limit {7 8} {
+    dict for {net buffer} $leaves {
+      if {[sink_count [$block findNet $net]] >= $limit} continue
+      lassign [location $buffer] bx by
+      set distance [expr {hypot($bx - $x, $by - $y)}]
+      if {$distance > $reach || ($best ne "" && $distance >= $best)} continue
+      if {[clock_root [$block findNet $net]] ne $register_clock || [llength [clock_gates [$block findNet $net]]]} continue
+      set best $distance
+      set chosen $net
+    }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     error "eco_place: no register leaf with a free sink within 100 um of $name"
@@ -120,9 +142,15 @@ foreach flop $added_flops {
   [$flop findITerm CLK] connect [$block findNet $chosen]
   dict set touched_nets $chosen 1
   dict set anchors $name 1
-  puts [format "eco_place: %s on leaf %s, %d sinks, %.1f um from its buffer" \
-    $name $chosen [sink_count [$block findNet $chosen]] [expr {$best / $dbu}]]
+  lassign [location [dict get $leaves $chosen]] bx by
+  if {$best > $pull} {
+    set share [expr {$pull / $best}]
+    dict set targets $name [list [expr {round($bx + ($x - $bx) * $share)}] [expr {round($by + ($y - $by) * $share)}]]
+  }
+  puts [format "eco_place: %s on leaf %s, %d sinks, %.1f um from its buffer before the move, %.1f after" \
+    $name $chosen [sink_count [$block findNet $chosen]] [expr {$best / $dbu}] [expr {min($best, $pull) / $dbu}]]
 }
+set targets [off_macros $targets]
 
 # ----------------------------------------------------------------------------
 # Scan chains

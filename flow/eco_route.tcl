@@ -135,6 +135,15 @@ foreach name [dict keys $replace] {
     dict unset repaired $name
   }
 }
+# Repair puts a buffer on the route that it estimates, which can lead far
+# round the loads: one buffer of thread 3's request stood 180 um off the line
+# from its driver to its loads, on cycle 1 of the find hop. The cells that
+# repair added go to the mean place of the cells that they connect, as the
+# new logic does.
+if {[dict size $repaired]} {
+  set settled [settle [dict filter $replace script {name place} { dict exists $repaired $name }] {}]
+  set replace [dict merge $replace $settled]
+}
 lassign [place_cells $replace] fill_out fill_back moved
 global_route -end_incremental
 puts [format "eco_route: repair added %d cells, largest move %.1f um" [dict size $repaired] [expr {$moved / double($dbu)}]]

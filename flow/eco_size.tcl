@@ -23,7 +23,9 @@ proc read_slow_parasitics {} {
 }
 
 # Rerouting the nets of resized cells gives them new wires, so sizing
-# repeats on a fresh extraction until setup holds or three rounds are spent.
+# repeats on a fresh extraction until setup has the margin that repair aims
+# at, or three rounds are spent. The sign-off command read setup 0.13 ns
+# below this figure in run eco-3.
 proc size_round {} {
   global block size_margin drc_report
 
@@ -149,7 +151,7 @@ proc size_round {} {
 for {set round 1} {$round <= 3} {incr round} {
   read_slow_parasitics
   puts [format "eco_size: round %d, setup %.3f ns, hold %.3f ns" $round [worst_slack -max] [worst_slack -min]]
-  if {[worst_slack -max] >= 0.2} break
+  if {[worst_slack -max] >= $size_margin} break
   size_round
 }
 if {$round > 3} {
