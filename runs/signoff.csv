@@ -16,17 +16,17 @@ mru,timed_endpoints,25288
 mru,wire_length_um,3.07173e+06
 mru_eco,bench_contention_max_wait,5
 mru_eco,bench_cycles,32839
-mru_eco,cell_area_um2,611685
-mru_eco,cells_added_moved,142
+mru_eco,cell_area_um2,611545
+mru_eco,cells_added_moved,139
 mru_eco,core_area_um2,3.06572e+06
 mru_eco,die_area_um2,3.17542e+06
 mru_eco,excepted_endpoints,2704
 mru_eco,exceptions,16
-mru_eco,hold_slack_ns,0.043093
+mru_eco,hold_slack_ns,0.0437
 mru_eco,max_delays_ns,10
 mru_eco,period_ns,10
-mru_eco,power_mw,33.5396
-mru_eco,setup_slack_ns,0.217659
+mru_eco,power_mw,33.5347
+mru_eco,setup_slack_ns,0.232048
 mru_eco,synth_cells,29594
 mru_eco,timed_endpoints,25336
-mru_eco,wire_length_um,3.12837e+06
+mru_eco,wire_length_um,3.12481e+06
