@@ -189,3 +189,17 @@ eco-report: $(ECO_REPORTS)/cells.log $(ECO_REPORTS)/hop_base.log $(ECO_REPORTS)/
 	  for file in $(ECO_TIMING); do sed -n "s/^eco_timing: /$$(basename $$file .log | cut -d_ -f2) /p" $$file; done \
 	) | tee $(ECO_REPORTS)/eco_report.txt
 	signoff run signoff/mru_eco.toml --only equiv,frozen,timing -j 2 --out build/eco-signoff
+
+# ----------------------------------------------------------------------------
+# Picture of the new cells
+# ----------------------------------------------------------------------------
+
+# Revision B's new cells over the die and macros, by kind. The picture in
+# doc/images is this file of a release run, with the run's name given as
+# ECO_PICTURE_RUN.
+ECO_PICTURE_RUN ?=
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_GDS) flow/eco_picture.py
+	python3 flow/eco_picture.py $(ECO_BASE_DEF) $(ECO_DEF) $(ECO_REPORTS)/eco_cells.svg $(ECO_PICTURE_RUN)
