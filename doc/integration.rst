@@ -23,7 +23,7 @@ Ports and protocols are specified in the MRU Interface Specification.
 Two revisions are delivered. Revision B adds a starvation guard to the bank
 arbiters and keeps the macros, pins, clock tree and power grid of the base
 revision, so the pins and supply straps below hold for both. On the revision
-B database of run release-2, revision B's own checks found the macros, supply
+B database of run release-4, revision B's own checks found the macros, supply
 shapes and clock tree unchanged, and the sign-off command's frozen check
 found the ports, pins and pin order unchanged.
 
@@ -104,7 +104,10 @@ fast, 1.32 V, -40 C  0.669 ns        0.153 ns
 ===================  ==============  ==============
 
 The ``clk_px`` port registers lie within 52 ps of each other at the slow
-corner by the sign-off command's port skew (run release-1).
+corner by the sign-off command's port skew (run release-1). On revision B
+the sign-off command's mean ``clk_px`` arrival is 3 ps later than on the base
+at the slow corner and 1 ps later at the others, and ``clk_cfg`` and the port
+skew are unchanged (run release-4).
 
 4  Pass-Through
 ===============
@@ -159,25 +162,25 @@ In shift mode the worst port setup slack is 27.04 ns at the slow corner and
 the worst port hold slack 0.074 ns at the fast corner (run views-1).
 
 Revision B has the same budgets. Its port slack is given below, read by
-OpenROAD on the revision B database of run release-2 with the flow's
+OpenROAD on the revision B database of run release-4 with the flow's
 extraction (``scripts/path_groups.tcl``).
 
 ==============================  ==============  ==============
 Interface                       Setup, slow     Hold, fast
 ==============================  ==============  ==============
-ROI stream in                   2.541 ns        0.103 ns
-``roi_ready`` out               3.702 ns        0.461 ns
-``res_ready`` in                3.192 ns        0.135 ns
-Result stream out               4.834 ns        0.195 ns
-Pass-through in                 3.071 ns        0.105 ns
-Pass-through out                3.916 ns        0.171 ns
+ROI stream in                   2.506 ns        0.103 ns
+``roi_ready`` out               3.707 ns        0.459 ns
+``res_ready`` in                3.192 ns        0.136 ns
+Result stream out               4.835 ns        0.195 ns
+Pass-through in                 3.071 ns        0.106 ns
+Pass-through out                3.919 ns        0.171 ns
 Register port in                9.900 ns        0.133 ns
-Register port and irq out       11.592 ns       0.141 ns
+Register port and irq out       11.594 ns       0.141 ns
 ==============================  ==============  ==============
 
 The reset inputs' maximum delays and the shift-mode port slack of revision B
 were not read separately. The sign-off command's timing of revision B, which
-covers both modes, passed (run release-2).
+covers both modes, passed (run release-4).
 
 6  Power
 ========
@@ -202,14 +205,16 @@ VDD    21.6 mV       1.42 mV (0.12%)        7%
 VSS    21.6 mV       1.40 mV (0.12%)        6%
 =====  ============  =====================  ===============
 
-The IR-drop report of the views (run views-1) feeds the straps at the same
-points but takes the default activity of 0.1 transitions per clock period on
-every input, which gives 78.1 mW, 2.3 times the workload's power. Its worst
-drop is 4.96 mV on ``VDD`` and 4.81 mV on ``VSS``, 23% of the block share.
-With the workload's activity the sign-off command measured a worst drop of
-1.43 mV (0.119%) on revision B (run release-2), 7% of the block share. The
-views' report of revision B gives 63.9 mW and a worst drop of 4.28 mV with
-the default activity (run release-2).
+The IR-drop report of the views feeds the straps at the same points but
+takes the default activity of 0.1 transitions per clock period on every
+input. On the released base it gives 63.8 mW, 1.9 times the workload's
+power, and a worst drop of 4.34 mV on ``VDD`` and 4.44 mV on ``VSS``, 21% of
+the block share (run release-4; run views-1 gave 78.1 mW and 4.96 mV on an
+earlier database). With the workload's activity the sign-off command
+measured a worst drop of 1.41 mV (0.117%) on revision B (run release-4), 7%
+of the block share. The views' report of revision B gives 62.4 mW and a
+worst drop of 4.13 mV on ``VDD`` and 4.15 mV on ``VSS`` with the default
+activity (run release-4).
 
 6.2  Workload power
 -------------------
@@ -231,7 +236,7 @@ Total                  33.48 mW
 =====================  ==========
 
 Of the total, 0.01 mW is leakage. The whole run takes 11.12 uJ. Revision B
-takes 33.58 mW on its own workload run of 32,839 cycles (run release-2).
+takes 33.53 mW on its own workload run of 32,839 cycles (run release-4).
 
 7  Hand-Off Views
 =================
@@ -256,7 +261,7 @@ Revision B  ``build/eco/flow/6_final.odb``                    ``make views-eco``
 ``make views-eco`` stops with a message while revision B's folder does not
 exist, and ``make views-eco-check`` reads that folder back. The base views
 were built and read back on the database of run route-3, which is equal to
-that of run release-1. In run release-2 both revisions' views were built and
+that of run release-1. In run release-4 both revisions' views were built and
 read back, from the base database and from revision B's ECO database.
 
 7.2  Files
@@ -297,7 +302,7 @@ arcs in the models.
 
 The models hold the block's clock tree as clock tree paths, so the chip must
 time them with propagated clocks. An ideal clock takes the insertion delay
-out of every arc. The read-back of run release-2 gave the figures below, at a
+out of every arc. The read-back of run release-4 gave the figures below, at a
 transition of 0.1 ns on the inputs and 10 fF on the output. The negative
 setup times mean that data may arrive after the clock edge at the pin,
 because the block's own clock tree delays the capture.
@@ -311,8 +316,8 @@ fast       0.886 ns                        -0.258 ns
 =========  ==============================  =======================
 
 With an ideal clock the slow model of run views-1 gave 0.49 ns from ``clk_px`` to
-``res_data[0]``. Revision B's models (run release-2) differ from these
-figures by 3 ps or less.
+``res_data[0]``. Revision B's models (run release-4) differ from these
+figures by 2 ps or less.
 
 The platform has one set of extraction rules, which are nominal, so the three
 SPEF files are extracted with them and are equal. The sign-off command

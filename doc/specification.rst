@@ -971,12 +971,17 @@ starving. The equivalence checker then proves the routed database against
 the revision B RTL in one run. There is no proof loop, so the stage does not
 depend on patterns to converge.
 
-New cells are placed at the mean place of the cells that they connect to,
-mostly in the bank-port strips. No base cell changes its function. The
-loss-count flops are scan flops of the swap's family. Each joins an
+New logic cells are placed at the mean place of the cells that they connect
+to, mostly in the bank-port strips. No base cell changes its function. The
+loss-count flops are scan flops of the swap's family. Each joins the nearest
 existing leaf of the free-running register tree within 100 um that keeps at
-most 8 sinks, never an SRAM clock leaf or a leaf behind a clock gate, and the shortest scan chain with a flop within 300 um,
-between two of its flops, so no chain end moves. Every start cell stays
+most 7 sinks, or 8 where none has room for a seventh, never an SRAM clock
+leaf or a leaf behind a clock gate. It is placed within about 8 um of that
+leaf's buffer before legalization, on the line to its logic, so that its
+clock wire stays short (run eco-4). It joins the shortest scan chain with a
+flop within 300 um, between two of its flops, so no chain end moves. The
+buffers that repair adds are placed at the mean place of the cells that
+they connect, as the new logic is. Every start cell stays
 locked while new cells are legalized and repaired, and the macros, pins,
 clock buffers and power grid are not touched. Only nets whose pins changed
 are routed again, on Metal2 to Metal5, and fill is renewed only where cells
@@ -985,7 +990,8 @@ removed. Setup repair ahead of routing only resizes cells. The new paths run
 on long nets, where the slow corner's wire pricing (1.12 times the
 extraction rules) costs most, so after detailed routing the stage extracts
 the wires, scales them to the slow corner and sizes setup again, in at most
-three rounds, until the scaled slack reaches 0.2 ns (run size-1).
+three rounds, until the scaled slack reaches the 0.3 ns that the sizing
+aims at (runs size-1 and eco-4).
 
 11  Size
 ========

@@ -38,4 +38,11 @@ eco-2      6578880   rev. B ECO      --        --        --        --        -- 
 release-2  5d89f2f   sign-off        +1.306    0.00      +0.044    0         0      609,515      ``release-2.rst``
 release-2  5192d83   sign-off, B     +0.368    0.00      +0.044    0         0      612,868      ``release-2.rst``
 tests-1    03d2c1b   RTL bench       --        --        --        --        --     --           ``tests-1.rst``
+count-1    692aaa5   ECO count       --        --        --        --        --     --           ``count-1.rst``
+eco-3      f56292a   rev. B ECO      +0.218    0.00      +0.043    --        --     611,685      ``eco-3.rst``
+release-3  f56292a   sign-off        +1.306    0.00      +0.044    0         0      609,515      ``release-3.rst``
+release-3  f56292a   sign-off, B     +0.218    0.00      +0.043    0         0      611,685      ``release-3.rst``
+eco-4      a036b69   rev. B ECO      +0.232    0.00      +0.044    --        --     611,545      ``eco-4.rst``
+release-4  2bec69c   sign-off        +1.306    0.00      +0.044    0         0      609,515      ``release-4.rst``
+release-4  2bec69c   sign-off, B     +0.232    0.00      +0.044    0         0      611,545      ``release-4.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================

@@ -92,9 +92,9 @@ RTL in one run (``Verdict: EQUIVALENT (exit 0)``). Revision B's own checks
 passed: the macros at their base places, every supply shape unchanged, the
 8 new flops on 4 base leaves with 1,484 clock cells unchanged, no cell
 without loads, the scan shift and the four-state run. The clock tree check of
-the base (``scripts/check_clock_tree.tcl``) still reports leaf
-``clknet_leaf_244_clk_px`` with 7 sinks on revision B, over the base's plan
-of 6 in the thread and bank-port area. That plan keeps slots free for
+the base (``scripts/check_clock_tree.tcl``), run by hand on revision B,
+reports leaf ``clknet_leaf_244_clk_px`` with 7 sinks, over the base's plan
+of 6 in the thread and bank-port area, and no other leaf over it. That plan keeps slots free for
 this ECO, and the ECO's own clock check allows 8.
 
 The worst setup path of revision B runs from thread 3's ``address[6]``
