@@ -68,6 +68,16 @@ the request together with the grant and must keep the unmasked request.
 Every point net keeps free fanout, since its loads move to the masked copy.
 No dead base cell is reused.
 
+The patch thus builds 107 logic cells: 10 in each of the eight banks, 3 more
+in bank 6, and 6 for each of the four threads. The requirements estimate
+the change at about 80 gates and eight flops. The 80 mask and term cells of
+the banks meet that estimate; the merged request of bank 6 and the loss
+counts with their flag copies add 27. ``build/eco/points/points.txt`` lists
+every new cell with its master and its purpose, for example::
+
+    eco_lc0_d0          sg13g2_nor2b_1     thread 0: bit 0 next, cleared on a cycle without loss
+    eco_lc0_starving0   sg13g2_and2_1      thread 0 starving (count at 3), banks 0 to 3
+
 Before it writes any command, the script compares the patched netlist with
 revision B's unit netlist at every register data and reset input, macro
 input and output port. It uses 4,096 random patterns and 3,072 patterns in
