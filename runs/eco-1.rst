@@ -131,7 +131,7 @@ equiv,frozen,timing``) gave:
     figures: setup_slack_ns=-0.81156 hold_slack_ns=0.0537
 
 The equivalence checker's own run (``make eco-equiv``) on the routed ECO
-database gave ``Verdict: EQUIVALENT (exit 0)``.
+database was proved equivalent.
 
 3 What failed and what was not checked
 ======================================

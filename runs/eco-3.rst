@@ -98,7 +98,7 @@ a free sink (no SRAM clock leaf and no gated leaf) and the shortest nearby
 scan chain. Repair then adds 27 buffers, 17 for fanout and 10 for slew. Most
 go on the starving flags of thread 1, which reach 12 inputs in each half of
 the banks. The equivalence checker proved the routed database equal to
-revision B's RTL in one run (``Verdict: EQUIVALENT (exit 0)``, 12 s).
+revision B's RTL in one run of 12 s.
 
 3 Results
 =========

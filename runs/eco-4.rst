@@ -88,7 +88,7 @@ Goal cells_added_moved                         142 (pass)          139 (pass)
 =============================================  ==================  ==================
 
 The equivalence checker proved the routed database equal to revision B's
-RTL in one run (``Verdict: EQUIVALENT (exit 0)``). Revision B's own checks
+RTL in one run. Revision B's own checks
 passed: the macros at their base places, every supply shape unchanged, the
 8 new flops on 4 base leaves with 1,484 clock cells unchanged, no cell
 without loads, the scan shift and the four-state run. The clock tree check of

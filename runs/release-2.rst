@@ -59,7 +59,7 @@ date. Lines of the stage's log::
     eco_size: round 2, setup 0.459 ns, hold 0.094 ns
 
 The equivalence checker proved the routed ECO database equal to revision B's
-RTL (``Verdict: EQUIVALENT (exit 0)``). The ECO report gave the figures
+RTL. The ECO report gave the figures
 below, read by OpenROAD with the flow's extraction.
 
 =================================  =================  =================

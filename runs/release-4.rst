@@ -48,8 +48,8 @@ Lines of the ECO report::
 
 The 139 new cells are 107 logic cells and 8 flops of the patch and 24
 buffers that repair added (18 for fanout, 6 for slew). The equivalence
-checker proved the routed database equal to revision B's RTL in one run
-(``Verdict: EQUIVALENT (exit 0)``). Revision B's own checks passed: the 10
+checker proved the routed database equal to revision B's RTL in one run.
+Revision B's own checks passed: the 10
 macros at their base places and orientations, every supply shape unchanged
 (37,442 on VDD, 38,497 on VSS), the 8 new flops on 4 base leaves with 1,484
 clock cells unchanged, no cell without loads (of 36,379), the scan shift

@@ -72,7 +72,7 @@ the scaled extraction. The rerun with that stop repeated the first two
 rounds exactly and resized 3 more cells in a third, which took the scaled
 slack to +0.386 ns with 371 cells added and none moved. The equivalence
 checker proved that database equal to revision B's RTL (``make
-eco-equiv``: ``Verdict: EQUIVALENT (exit 0)``), and the sign-off command's
+eco-equiv``), and the sign-off command's
 timing checks passed on it with +0.300 ns of setup at the slow corner and
 +0.053 ns of hold at the fast one.
 
