@@ -171,6 +171,7 @@ Offset   Name         Access  Reset
 0x14     CYCLES       R       reads 0 while DONE is 0
 0x18     MAX_WAIT     R       reads 0 while DONE is 0
 0x1C     ID           R       constant
+0x20     REVISION     R       constant
 =======  ===========  ======  ====================================================
 
 The fields are given below. Bits not listed read 0 and ignore writes.
@@ -223,6 +224,11 @@ The fields are given below. Bits not listed read 0 and ignore writes.
    * - ID
      - [31:16]
      - 0x4D52
+   * - REVISION
+     - [7:0]
+     - Layout revision of the block: 0x00 on the base revision and 0x01 on
+       revision B. The base revision does not decode the offset, which
+       reads 0 there as a reserved offset does.
 
 5  Job Sequence
 ===============

@@ -1,5 +1,5 @@
 # ============================================================================
-# rtl.patch    Revision B starvation guard, made as eco/README.rst says
+# rtl.patch    Revision B guard and revision register, see eco/README.rst
 # ============================================================================
 --- a/rtl/mru_bank_port.sv
 +++ b/rtl/mru_bank_port.sv
@@ -103,6 +103,27 @@
 +  end
 +
  endmodule
+--- a/rtl/mru_regs.sv
++++ b/rtl/mru_regs.sv
+@@ -39,8 +39,10 @@
+   localparam logic [5:0] WORD_CYCLES     = 6'h05;
+   localparam logic [5:0] WORD_MAX_WAIT   = 6'h06;
+   localparam logic [5:0] WORD_ID         = 6'h07;
++  localparam logic [5:0] WORD_REVISION   = 6'h08;
+ 
+   localparam logic [15:0] ID_CODE        = 16'h4D52;
++  localparam logic [7:0]  REVISION       = 8'h01;
+ 
+   logic [5:0]  word;
+   logic        access;
+@@ -174,6 +176,7 @@
+       WORD_CYCLES:     read_value = done ? snapshot_cycles : 32'h0;
+       WORD_MAX_WAIT:   read_value = done ? {16'h0, snapshot_max_wait} : 32'h0;
+       WORD_ID:         read_value = {ID_CODE, 8'(WINDOW), 8'(NUM_THREADS)};
++      WORD_REVISION:   read_value = {24'h0, REVISION};
+       default:         read_value = 32'h0;
+     endcase
+   end
 --- a/rtl/mru_union_find.sv
 +++ b/rtl/mru_union_find.sv
 @@ -111,6 +111,7 @@
