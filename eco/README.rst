@@ -21,7 +21,8 @@ Patch            Change
                  loss count in each find thread, and the REVISION register
                  at offset 0x20, which reads 1
 ``tb.patch``     The contention run requires every wait to stay within 12
-                 cycles instead of requiring a starved thread
+                 cycles instead of requiring a starved thread, and the
+                 register run expects REVISION to read 1
 ===============  ==============================================================
 
 The RTL patch is generated from two copies of ``rtl/``, ``a/rtl`` holding the

@@ -1,6 +1,18 @@
+# ============================================================================
+# tb.patch    Revision B bench expectations, see eco/README.rst
+# ============================================================================
 --- a/tb/mru_tb.sv
 +++ b/tb/mru_tb.sv
-@@ -625,14 +625,14 @@
+@@ -25,7 +25,7 @@
+   localparam logic [31:0] STATUS_DONE = 32'h2;
+ 
+   // revision under test
+-  localparam logic [31:0] EXPECTED_REVISION = 32'h0;
++  localparam logic [31:0] EXPECTED_REVISION = 32'h1;
+ 
+   // ---------------------------------------------------------------------------
+   // Clocks, resets and ports
+@@ -629,14 +629,14 @@
                      id[7:0], bound))
    endtask
  

@@ -18,10 +18,14 @@ module mru_tb;
   localparam logic [7:0] ADDR_CYCLES     = 8'h14;
   localparam logic [7:0] ADDR_MAX_WAIT   = 8'h18;
   localparam logic [7:0] ADDR_ID         = 8'h1C;
+  localparam logic [7:0] ADDR_REVISION   = 8'h20;
 
   localparam logic [31:0] STATUS_IDLE = 32'h0;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_DONE = 32'h2;
+
+  // revision under test
+  localparam logic [31:0] EXPECTED_REVISION = 32'h0;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and ports
@@ -740,6 +744,8 @@ module mru_tb;
     expect_register(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
     expect_register(ADDR_CTRL, 32'h0, "CTRL");
     expect_register(ADDR_ID + 8'h3, value, "ID at byte offset 3");
+    expect_register(ADDR_REVISION, EXPECTED_REVISION, "REVISION");
+    expect_register(ADDR_REVISION + 8'h3, EXPECTED_REVISION, "REVISION at byte offset 3");
     expect_register(ADDR_CYCLES, 32'h0, "CYCLES after reset");
     expect_register(ADDR_MAX_WAIT, 32'h0, "MAX_WAIT after reset");
 
@@ -762,12 +768,14 @@ module mru_tb;
     // read-only registers ignore writes
     cfg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     cfg_write(ADDR_ID, 32'h0);
+    cfg_write(ADDR_REVISION, ~EXPECTED_REVISION);
     cfg_write(ADDR_CTRL, 32'hFFFF_FFFE);
     expect_register(ADDR_STATUS, STATUS_IDLE, "STATUS after writes to read-only registers");
     expect_register(ADDR_ID, value, "ID after a write");
+    expect_register(ADDR_REVISION, EXPECTED_REVISION, "REVISION after a write");
 
     // reserved addresses
-    for (int address = 8'h20; address <= last_address; address += 4) begin
+    for (int address = 8'h24; address <= last_address; address += 4) begin
       cfg_write(8'(address), 32'hFFFF_FFFF);
       expect_register(8'(address) | 8'(address % 3), 32'h0, "reserved address");
     end
