@@ -66,7 +66,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CLUSTER_FLOPS          = 0
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/reserve.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/pre_detail_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -96,6 +96,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold into the SRAMs needs margin beyond the estimate of the routed wires.
 export HOLD_SLACK_MARGIN      = 0.10
+
+# Revision B's guard, built on spares of the smallest drive, adds up to
+# 1.8 ns ahead of the grants, which also reach the wait counters in the IO
+# column. Setup repair keeps that much margin on every path.
+export SETUP_SLACK_MARGIN     = 1.8
 
 # ----------------------------------------------------------------------------
 # Routing

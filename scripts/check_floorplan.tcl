@@ -58,9 +58,17 @@ set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  # Spare cells and their ties (spare_*) count in the utilization, and are
+  # also given apart, since the plan sized the core without them.
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -416,12 +424,17 @@ proc scan_load {net} {
   return {}
 }
 
+# Spare flops (spare_*) stay out of the chains until a metal-only change
+# uses them.
 set plain 0
+set spare_flops 0
 set scan_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_dfrbp* $master]} {
     incr plain
+  } elseif {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* $master]} {
+    incr spare_flops
   } elseif {[string match sg13g2_sdf* $master]} {
     dict set scan_flops [$inst getName] 0
     if {[[[$inst findITerm SCE] getNet] getName] eq ""} {
@@ -480,10 +493,11 @@ if {$chained != [dict size $scan_flops]} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts [format "core %.2f x %.2f um, aspect %.2f, utilization %.1f%%" $core_width $core_height $aspect $utilization]
+puts [format "core %.2f x %.2f um, aspect %.2f, utilization %.1f%%, of which %d spare and spare tie cells %.1f um2 (%.2f%%)" \
+  $core_width $core_height $aspect $utilization $spare_count $spare_area [expr {100.0 * $spare_area / ($core_width * $core_height)}]]
 puts "bank-port strips: [join [lmap {bank density} $densities { format "%d %.1f%%" $bank $density }] {, }]"
 puts [format "passthru: %d stage registers, farthest %.0f um from its pin" $staged $farthest]
-puts "scan chains: [join [lmap {chain length} $lengths { format "%d:%d" $chain $length }] { }]"
+puts "scan chains: [join [lmap {chain length} $lengths { format "%d:%d" $chain $length }] { }], $spare_flops spare flops left out"
 if {[llength $faults]} {
   foreach text [lrange $faults 0 49] {
     puts "FAIL $text"

@@ -48,11 +48,27 @@ proc has_load {net} {
 
 # Unused macro outputs are left open by design, so only standard cells are
 # judged. A cell with several outputs serves while any one of them is loaded.
+# Spare cells (spare_*) and the tie cells of their inputs (spare_tie_*) wait
+# for a metal-only change with their outputs open, so they are counted
+# apart, and a spare that drives a load is judged like any cell.
 set checked  0
+set spares   0
 set unloaded {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[string match spare_* [$inst getName]]} {
+    set open 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [has_load [$iterm getNet]]} {
+        set open 0
+      }
+    }
+    if {$open} {
+      incr spares
+      continue
+    }
+  }
   set outputs 0
   set loaded  0
   foreach iterm [$inst getITerms] {
@@ -81,4 +97,4 @@ if {[llength $unloaded]} {
   puts "check_unloaded_cells: [llength $unloaded] faults"
   exit 1
 }
-puts "check_unloaded_cells: PASS, every output of $checked logic cells has a load"
+puts "check_unloaded_cells: PASS, every output of $checked logic cells has a load, and $spares spare cells have open outputs"

@@ -77,11 +77,25 @@ proc trace_chain {block chain} {
   return 0
 }
 
-set scan_flops 0
+# Spare flops (spare_*) stay out of the chains until a metal-only change
+# uses them, so a spare whose outputs drive nothing is counted apart.
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr loads [llength [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
+      }
+    }
+    if {$loads == 0} {
+      incr spare_flops
+      continue
+    }
   }
+  incr scan_flops
 }
 
 set file    [open $::env(CHAIN_ARGS) w]
@@ -95,4 +109,4 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts $file "+scan_flops=$scan_flops"
 puts $file "+chained_flops=$chained"
 close $file
-puts "scan_shift: $chained of $scan_flops scan flops traced in chains"
+puts "scan_shift: $chained of $scan_flops scan flops traced in chains, $spare_flops unused spare flops left out"
