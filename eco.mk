@@ -81,8 +81,8 @@ ECO_LOGS    = $(ECO_WORK)/logs/ihp-sg13g2/mru/eco
 ECO_REPORTS = $(ECO_FLOW)/reports
 ECO_POINTS  = $(ECO_OUT)/points
 ECO_EDITS   = $(ECO_POINTS)/edits.tcl
-ECO_FILES   = flow/eco.tcl flow/eco_common.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_size.tcl \
-              flow/scale_spef.py flow/layers.tcl flow/grt_layers.tcl
+ECO_FILES   = flow/eco.tcl flow/eco_common.tcl flow/eco_chains.tcl flow/eco_route.tcl \
+              flow/layers.tcl flow/grt_layers.tcl
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
@@ -103,7 +103,7 @@ eco-points: $(ECO_EDITS)
 
 $(ECO_EDITS): $(ECO_BASE_DEF) $(NETLIST) $(ECO_NETLIST) flow/eco_points.py flow/netsim.py
 	mkdir -p $(ECO_POINTS)
-	python3 flow/eco_points.py $(ECO_BASE)/6_final.v $(SYNTH_OUT)/units/units.v $(ECO_SYNTH)/units/units.v \
+	python3 flow/eco_points.py $(ECO_BASE)/6_final.v $(ECO_BASE_DEF) $(SYNTH_OUT)/units/units.v $(ECO_SYNTH)/units/units.v \
 	  $(ECO_POINTS)/points.txt $@.tmp > $(ECO_POINTS)/points.log 2>&1 || (tail -20 $(ECO_POINTS)/points.log; exit 1)
 	grep '^eco_points:' $(ECO_POINTS)/points.log
 	mv $@.tmp $@
@@ -191,15 +191,15 @@ eco-report: $(ECO_REPORTS)/cells.log $(ECO_REPORTS)/hop_base.log $(ECO_REPORTS)/
 	signoff run signoff/mru_eco.toml --only equiv,frozen,timing -j 2 --out build/eco-signoff
 
 # ----------------------------------------------------------------------------
-# Picture of the new cells
+# Picture of the spares
 # ----------------------------------------------------------------------------
 
-# Revision B's new cells over the die and macros, by kind. The picture in
+# Revision B's spares over the die and macros, by use. The picture in
 # doc/images is this file of a release run, with the run's name given as
 # ECO_PICTURE_RUN.
 ECO_PICTURE_RUN ?=
 
 .PHONY: eco-picture
 
-eco-picture: $(ECO_GDS) flow/eco_picture.py
-	python3 flow/eco_picture.py $(ECO_BASE_DEF) $(ECO_DEF) $(ECO_REPORTS)/eco_cells.svg $(ECO_PICTURE_RUN)
+eco-picture: $(ECO_EDITS) flow/eco_picture.py
+	python3 flow/eco_picture.py $(ECO_BASE_DEF) $(ECO_POINTS)/points.txt $(ECO_REPORTS)/eco_spares.svg $(ECO_PICTURE_RUN)

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : revision B as an ECO on the routed base database
+# eco.tcl : revision B on the routed base's spare cells
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,7 +24,7 @@ read_sdc $::env(ECO_BASE_SDC)
 source $platform/setRC.tcl
 
 # ----------------------------------------------------------------------------
-# ECO
+# Connections
 # ----------------------------------------------------------------------------
 
 # The global router follows every edit from here on, so that only the
@@ -33,12 +33,12 @@ source $::env(ECO_FLOW_DIR)/layers.tcl
 source $::env(ECO_FLOW_DIR)/grt_layers.tcl
 global_route -start_incremental
 
-# The guard's cells and moved pins come from the point search, which wrote
-# them as commands.
+# The spares and moved pins come from the point search, which wrote them as
+# commands. No cell is added, removed, moved or resized.
 source $::env(ECO_FLOW_DIR)/eco_common.tcl
 source $::env(ECO_EDITS)
-puts "eco: [dict size $added_cells] cells added, [llength $added_flops] of them registers"
-source $::env(ECO_FLOW_DIR)/eco_place.tcl
+puts "eco: [dict size $used_spares] spares used, [llength $used_flops] of them registers"
+source $::env(ECO_FLOW_DIR)/eco_chains.tcl
 
 source $::env(ECO_FLOW_DIR)/eco_route.tcl
 write_db $::env(ECO_OUT_DB)

@@ -41,12 +41,16 @@ def main():
         raise SystemExit(__doc__)
     base = read(sys.argv[1])
     eco = read(sys.argv[2])
-    counts = dict.fromkeys(['new', 'reused_same', 'reused_other', 'resized', 'inputs_only', 'removed'], 0)
+    counts = dict.fromkeys(['new', 'spares_used', 'reused_same', 'reused_other', 'resized', 'inputs_only', 'removed'], 0)
     for name, (master, pins) in eco.items():
         if name not in base:
             counts['new'] += 1
             continue
         old_master, old_pins = base[name]
+        if name.startswith('spare_') and old_master == master and old_pins != pins:
+            if any(net for pin, net in pins.items() if pin in OUTPUTS):
+                counts['spares_used'] += 1
+                continue
         if function_of(old_master) != function_of(master):
             counts['reused_other'] += 1
             continue
@@ -59,7 +63,8 @@ def main():
         elif inputs_changed:
             counts['inputs_only'] += 1
     counts['removed'] = sum(1 for name in base if name not in eco)
-    print('eco_count: new instances %(new)d, dead cells reused with the same cell %(reused_same)d, '
+    print('eco_count: new instances %(new)d, spares connected %(spares_used)d, '
+          'dead cells reused with the same cell %(reused_same)d, '
           'reused with another function %(reused_other)d, resized with the same function %(resized)d, '
           'inputs reconnected only %(inputs_only)d, removed %(removed)d' % counts)
 

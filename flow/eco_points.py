@@ -3,19 +3,10 @@
 # eco_points.py : starvation guard points and patch on the routed base
 # ============================================================================
 
-"""Finds, in the routed base netlist, the nets that carry each bank port's
-requests into its priority chain and each thread's lost cycle, by their
-function over the named registers and inputs, and builds the starvation
-guard at those nets. Writes a report of the points, the patch as layout
-commands, and the list of new cells with their purpose. The patched netlist
-is compared with the revision B netlist on patterns before anything is
-written; the equivalence checker proves the routed result afterwards.
-
-eco_points.py BASE_V BASE_UNITS_V NEW_UNITS_V REPORT EDITS_TCL"""
-
 import collections
 import copy
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -31,6 +22,18 @@ CUT_INPUTS  = ['ext_req', 'union_req', 'seq_req']
 UNION_FIND  = 'u_union_find'
 PAIRS       = [(low, high) for low in range(THREADS) for high in range(low + 1, THREADS)]
 CHECK_PATTERNS = PATTERNS + BANKS * len(PAIRS) * SCENARIO
+FLAG_COPIES = 4
+BUFFER_REACH = 150.0
+SPARE_PREFIX = 'spare_'
+
+# Gates that no spare master carries, as spare masters: the first part of
+# each drives a new net that the second part reads.
+DECOMPOSE = {
+    'a21o_1': ('a21oi_1', 'inv_1'),
+    'and3_1': ('nand3_1', 'inv_1'),
+}
+# Flops whose spare carries one more output, which stays open
+WIDER = {'sdfrbpq_1': 'sdfrbp_1'}
 
 
 def port_path(bank):
@@ -280,9 +283,10 @@ class Patch:
     """New cells and changed pin connections on a copy of the base
     netlist. Every new cell has a purpose, which the report lists."""
 
-    def __init__(self, netlist, cells):
+    def __init__(self, netlist, cells, masters=None):
         self.netlist = netlist
         self.cells = cells
+        self.masters = masters
         self.new_cells = []
         self.new_nets = []
         self.rewires = []
@@ -294,7 +298,9 @@ class Patch:
         self.new_nets.append(name)
         return name
 
-    def cell(self, master, name, pins, purpose, output_pins=('X', 'Y')):
+    def cell(self, master, name, pins, purpose):
+        if self.masters is not None and 'sg13g2_' + master not in self.masters:
+            return self.spare_cell(master, name, pins, purpose)
         connections = {}
         for pin, net in pins.items():
             connections[pin] = net
@@ -305,8 +311,23 @@ class Patch:
                 self.netlist.driver[net] = (name, pin)
             else:
                 self.netlist.loads.setdefault(net, []).append((name, pin))
-        self.new_cells.append((name, 'sg13g2_' + master, dict(connections), purpose))
+        self.new_cells.append((name, 'sg13g2_' + master, connections, purpose))
         return name
+
+    def spare_cell(self, master, name, pins, purpose):
+        """A gate built from spare masters, or a flop on a spare with an
+        output more."""
+        if master in WIDER:
+            return self.cell(WIDER[master], name, pins, purpose)
+        if master not in DECOMPOSE:
+            raise SystemExit('eco_points: no spare master carries %s' % master)
+        first, second = DECOMPOSE[master]
+        output = 'X' if 'X' in pins else 'Y'
+        inner = self.net(name.replace('.', '_') + '_n')
+        inputs = {pin: net for pin, net in pins.items() if pin != output}
+        inputs['Y'] = inner
+        self.cell(first, name + '_n', inputs, purpose + ' (inverted part)')
+        return self.cell(second, name, {'A': inner, 'Y': pins[output]}, purpose + ' (output inverter)')
 
     def masked_copy(self, bank, thread, source, polarity, kind, control):
         """The source net masked for a thread at a bank, made once."""
@@ -349,6 +370,16 @@ class Patch:
             self.new_nets.remove(net)
             del self.copies[key]
 
+    def move_load(self, instance, pin, net):
+        """A load moves to another net; a base pin is listed as moved."""
+        if any(instance == name for name, master, connections, purpose in self.new_cells):
+            master, connections = self.netlist.cells[instance]
+            self.netlist.loads[connections[pin]].remove((instance, pin))
+            connections[pin] = net
+            self.netlist.loads.setdefault(net, []).append((instance, pin))
+        else:
+            self.rewire(instance, pin, net)
+
     def rewire(self, instance, pin, net):
         master, connections = self.netlist.cells[instance]
         old = connections[pin]
@@ -372,9 +403,9 @@ def reset_nets(base):
     return found
 
 
-def build_patch(base, points, cells, resets):
+def build_patch(base, points, cells, resets, masters):
     netlist = base.netlist
-    patch = Patch(netlist, cells)
+    patch = Patch(netlist, cells, masters)
     starving = {}
 
     # Loss count of each thread
@@ -408,19 +439,21 @@ def build_patch(base, points, cells, resets):
                        'thread %d: bit 0 next, cleared on a cycle without loss' % thread)
             patch.cell('nor2b_1', 'eco_%s_d1' % tag, {'A': lost, 'B_N': any_count, 'Y': next_bits[1]},
                        'thread %d: bit 1 next, cleared on a cycle without loss' % thread)
-        # Sixteen guard inputs read the starving flag, two in each bank.
+        # Thread 1's flag reaches three guard inputs in each bank, so each
+        # copy serves two banks and stays within the fanout limit of 8.
         copies = []
-        for copy in range(2):
+        share = BANKS // FLAG_COPIES
+        for copy in range(FLAG_COPIES):
             net = patch.net('%s_starving%d' % (tag, copy))
             patch.cell('and2_1', 'eco_%s_starving%d' % (tag, copy), {'A': count[0], 'B': count[1], 'X': net},
-                       'thread %d starving (count at 3), banks %d to %d' % (thread, 4 * copy, 4 * copy + 3))
+                       'thread %d starving (count at 3), banks %d to %d' % (thread, share * copy, share * copy + share - 1))
             copies.append(net)
         starving[thread] = copies
 
     # Guard of each bank port
     for bank in range(BANKS):
         tag = 'b%d' % bank
-        flag = [starving[thread][bank // 4] for thread in range(THREADS)]
+        flag = [starving[thread][bank // (BANKS // FLAG_COPIES)] for thread in range(THREADS)]
 
         # Each thread's request in true polarity, for the starving terms
         request = {}
@@ -516,7 +549,69 @@ def build_patch(base, points, cells, resets):
             for instance, pin in loads:
                 if instance not in new_names:
                     patch.rewire(instance, pin, net)
+    build_revision(base, patch)
     return patch
+
+
+# ----------------------------------------------------------------------------
+# Revision register
+# ----------------------------------------------------------------------------
+
+def register_output(base, register):
+    for name, (master, connections) in base.netlist.cells.items():
+        if netsim.register_name(name) == register and 'Q' in connections:
+            return name, connections
+    raise SystemExit('eco_points: no register %s in the base' % register)
+
+
+def carrier(base, value, report_name):
+    """The net that carries a value in true polarity with most free fanout,
+    or its complement where no net carries it true. An input port's own net
+    comes last, since its port buffer should stay its only load."""
+    ports = set(base.netlist.inputs)
+    found = sorted(base.matches(value), key=lambda entry: (entry[1] != '+', entry[0] in ports,
+                                                           base.fanout(entry[0]), entry[0]))
+    if not found:
+        raise SystemExit('eco_points: no net carries %s' % report_name)
+    return found[0]
+
+
+def build_revision(base, patch):
+    """REVISION at word 8 reads 1: bit 0 of the read data register also
+    sets on a read of word 8, where the base reads 0."""
+    mask = base.mask
+    address = {}
+    for bit in (2, 3, 4, 5, 6, 7):
+        net, polarity = carrier(base, base.value('cfg_addr[%d]' % bit), 'cfg_addr[%d]' % bit)
+        if polarity != '+':
+            raise SystemExit('eco_points: cfg_addr[%d] is carried only inverted' % bit)
+        address[bit] = net
+    ack_name, ack = register_output(base, 'u_regs.cfg_ack')
+    read = base.value('cfg_req') & (base.value(ack['Q']) ^ mask) & (base.value('cfg_we') ^ mask)
+    read_net, read_polarity = carrier(base, read, 'the register read strobe')
+    flop, connections = register_output(base, 'u_regs.cfg_rdata[0]')
+    old = connections['D']
+
+    high = patch.net('revision_high')
+    patch.cell('nor3_1', 'eco_revision_high', {'A': address[7], 'B': address[6], 'C': address[4], 'Y': high},
+               'REVISION: address bits 7, 6 and 4 are 0')
+    word = patch.net('revision_word')
+    patch.cell('nor2b_1', 'eco_revision_word', {'A': address[2], 'B_N': address[5], 'Y': word},
+               'REVISION: address bit 5 is 1 and bit 2 is 0')
+    strobe = patch.net('revision_read')
+    if read_polarity == '+':
+        patch.cell('nor2b_1', 'eco_revision_read', {'A': address[3], 'B_N': read_net, 'Y': strobe},
+                   'REVISION: a read with address bit 3 at 0')
+    else:
+        patch.cell('nor2_1', 'eco_revision_read', {'A': address[3], 'B': read_net, 'Y': strobe},
+                   'REVISION: a read with address bit 3 at 0')
+    select = patch.net('revision_select_n')
+    patch.cell('nand3_1', 'eco_revision_select', {'A': high, 'B': word, 'C': strobe, 'Y': select},
+               'REVISION: a read of offset 0x20, complement')
+    data = patch.net('revision_data')
+    patch.cell('nand2b_1', 'eco_revision_data', {'A_N': old, 'B': select, 'Y': data},
+               'REVISION: read data bit 0 is also 1 on a read of offset 0x20')
+    patch.rewire(flop, 'D', data)
 
 
 # ----------------------------------------------------------------------------
@@ -625,11 +720,15 @@ def compare(patched, reference, select=None):
 # ----------------------------------------------------------------------------
 
 def main():
-    if len(sys.argv) != 6:
-        raise SystemExit(__doc__)
-    base_file, units_file, new_units_file, report_file, edits_file = sys.argv[1:]
+    if len(sys.argv) != 7:
+        raise SystemExit('eco_points.py BASE_V BASE_DEF BASE_UNITS_V NEW_UNITS_V REPORT EDITS_TCL\n'
+                         'The base netlist and DEF are those of the routed base, the unit netlists those of\n'
+                         'both revisions with the units kept apart. The report lists the points, the spares\n'
+                         'used and their purpose, and the edits connect them as layout commands.')
+    base_file, base_def, units_file, new_units_file, report_file, edits_file = sys.argv[1:]
     cells = read_cells()
     base_netlist = netsim.flatten(netsim.read_verilog(base_file), 'mru', cells)
+    spares = drop_spares(base_netlist)
     units_netlist = netsim.flatten(netsim.read_verilog(units_file), 'mru', cells)
     plain = Design(base_netlist, cells)
     plain_units = Design(units_netlist, cells)
@@ -645,7 +744,12 @@ def main():
 
     patched_netlist = copy.deepcopy(base_netlist)
     patched_base = Design(patched_netlist, cells)
-    patch = build_patch(patched_base, points, cells, reset_nets(patched_base))
+    masters = set(spares.values())
+    patch = build_patch(patched_base, points, cells, reset_nets(patched_base), masters)
+    places = read_places(base_def)
+    mapping, targets = assign_spares(patch, patched_netlist, places, spares)
+    buffers, heavy = buffer_long_nets(patch, patched_netlist, places, spares, mapping)
+    mapping, targets = assign_spares(patch, patched_netlist, places, spares, mapping, heavy)
     new_units_netlist = netsim.flatten(netsim.read_verilog(new_units_file), 'mru', cells)
     reference = Design(new_units_netlist, cells, held, lazy=True)
     differ, missing, extra = compare(Design(patched_netlist, cells, held, lazy=True), reference)
@@ -658,23 +762,254 @@ def main():
     report.extend('  missing: %s' % key for key in missing[:20])
     report.extend('  extra: %s' % key for key in extra[:20])
     report.append('')
-    report.append('New cells: %d, of which %d registers; pins moved to a masked net: %d'
-                  % (len(patch.new_cells), sum(1 for cell in patch.new_cells if cells[cell[1]].sequential),
-                     len(patch.rewires)))
-    for name, master, connections, purpose in patch.new_cells:
-        report.append('  %-48s %-18s %s' % (name, master, purpose))
+    if differ or missing or extra:
+        with open(report_file, 'w') as handle:
+            handle.write('\n'.join(report) + '\n')
+        raise SystemExit('eco_points: the patched netlist differs from revision B, see %s' % report_file)
+
+    report.append('Nets of over %.0f um that a spare buffer drives: %d' % (BUFFER_REACH, len(buffers)))
+    report.extend('  %s, %.0f um, %d loads, from %s' % entry for entry in buffers)
     report.append('')
-    report.append('Pins moved to a masked net')
+    used = collections.Counter(master for name, master, connections, purpose in patch.new_cells)
+    free = collections.Counter(spares.values())
+    report.append('Spares used: %d of %d, of which %d registers; pins moved to a new net: %d'
+                  % (len(patch.new_cells), len(spares),
+                     sum(1 for cell in patch.new_cells if cells[cell[1]].sequential), len(patch.rewires)))
+    report.append('  %-18s %6s %6s %6s' % ('master', 'placed', 'used', 'left'))
+    for master in sorted(free):
+        report.append('  %-18s %6d %6d %6d' % (master, free[master], used[master], free[master] - used[master]))
+    report.append('')
+    report.append('Spare of each new cell, with its distance from the mean place of the cells that it connects to (um)')
+    distances = []
+    for name, master, connections, purpose in patch.new_cells:
+        spare = mapping[name]
+        target = targets.get(name, places[spare][1:])
+        distance = abs(places[spare][1] - target[0]) + abs(places[spare][2] - target[1])
+        distances.append(distance)
+        report.append('  %-30s %-46s %6.1f  %s' % (spare, name, distance, purpose))
+    report.append('  largest distance %.1f um, mean %.1f um' % (max(distances), sum(distances) / len(distances)))
+    report.append('')
+    report.append('Pins moved to a new net')
     for instance, pin, old, new in patch.rewires:
         report.append('  %s/%s from %s to %s' % (instance, pin, old, new))
     with open(report_file, 'w') as handle:
         handle.write('\n'.join(report) + '\n')
-    if differ or missing or extra:
-        raise SystemExit('eco_points: the patched netlist differs from revision B, see %s' % report_file)
-    write_edits(patch, cells, edits_file)
-    print('eco_points: %d new cells, %d registers, %d pins moved, netlist equal to revision B on %d patterns'
+    write_edits(patch, cells, edits_file, mapping)
+    print('eco_points: %d spares used, %d registers, %d pins moved, netlist equal to revision B on %d patterns'
           % (len(patch.new_cells), sum(1 for cell in patch.new_cells if cells[cell[1]].sequential),
              len(patch.rewires), CHECK_PATTERNS))
+    print('eco_points: spare of each new cell at most %.1f um, on average %.1f um, from the cells it connects to'
+          % (max(distances), sum(distances) / len(distances)))
+
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+def drop_spares(netlist):
+    """Spare cells and their tie cells leave the base netlist, since they
+    drive nothing. Returns the free spares by name with their masters."""
+    spares = {}
+    for name in [name for name in netlist.cells if name.startswith(SPARE_PREFIX)]:
+        master, connections = netlist.cells.pop(name)
+        for pin, net in connections.items():
+            if netlist.driver.get(net, (None,))[0] == name:
+                del netlist.driver[net]
+            elif net in netlist.loads:
+                netlist.loads[net] = [load for load in netlist.loads[net] if load[0] != name]
+        if not name.startswith(SPARE_PREFIX + 'tie_') and not master.startswith('sg13g2_antenna'):
+            spares[name] = master
+    if not spares:
+        raise SystemExit('eco_points: the base holds no spare cells')
+    return spares
+
+
+COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)', re.M)
+
+
+def read_places(path):
+    """Lower left corner of every placed cell, in um, by name."""
+    text = open(path).read()
+    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
+    places = {}
+    for match in COMPONENT.finditer(section):
+        places[match.group(1).replace('\\', '')] = (match.group(2), int(match.group(3)) / 1000.0,
+                                                     int(match.group(4)) / 1000.0)
+    return places
+
+
+def first_choice(new, masters, members, cell_nets, places, by_master, targets):
+    """Pairs of new cell and free spare, shortest first, from the mean place
+    of the cells that each new cell connects to. Fills targets."""
+    for settle in range(20):
+        for name in new:
+            points = []
+            for net in cell_nets[name]:
+                for other in members[net]:
+                    if other != name:
+                        point = targets.get(other) or (places[other][1:] if other in places else None)
+                        if point:
+                            points.append(point)
+            if points:
+                targets[name] = (sum(point[0] for point in points) / len(points),
+                                 sum(point[1] for point in points) / len(points))
+    pairs = []
+    for name in sorted(new):
+        x, y = targets[name]
+        for spare in by_master[masters[name]]:
+            pairs.append((abs(places[spare][1] - x) + abs(places[spare][2] - y), name, spare))
+    pairs.sort()
+    mapping = {}
+    taken = set()
+    for distance, name, spare in pairs:
+        if name in mapping or spare in taken:
+            continue
+        mapping[name] = spare
+        taken.add(spare)
+    missing = sorted(set(new) - set(mapping))
+    if missing:
+        raise SystemExit('eco_points: no free spare of %s for %s' % (masters[missing[0]], missing[0]))
+    return mapping
+
+
+def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
+    """Each new cell takes a free spare of its master. A first choice takes
+    pairs of cell and spare shortest first, from the mean place of the cells
+    that each new cell connects to. Moves to a free spare and swaps of two
+    cells of a master then shorten the nets, those of the bank guards three
+    times over, since they lie on cycle 1 of the find hop, until no move
+    gains. Nets of over 16 pins, the clock and reset nets, are left out.
+    Given a mapping, only the moves run, and the nets in heavy, from a gate
+    to the buffer of its net, count four times more, so that the buffer
+    stays beside its gate."""
+    new = {name: connections for name, master, connections, purpose in patch.new_cells}
+    masters = {name: master for name, master, connections, purpose in patch.new_cells}
+    members = {}
+    for net in {net for connections in new.values() for net in connections.values()}:
+        pins = [load[0] for load in netlist.loads.get(net, [])]
+        if net in netlist.driver:
+            pins.append(netlist.driver[net][0])
+        if len(pins) <= 16:
+            members[net] = sorted(set(pins))
+    cell_nets = {name: sorted({net for net in connections.values() if net in members}) for name, connections in new.items()}
+    weight = {net: (3 if any(other.startswith('eco_b') for other in pins) else 1) * (4 if net in heavy else 1)
+              for net, pins in members.items()}
+
+    def place_of(name, mapping):
+        if name in mapping:
+            return places[mapping[name]][1:]
+        return places[name][1:] if name in places else None
+
+    targets = {}
+    by_master = collections.defaultdict(list)
+    for spare, master in sorted(spares.items()):
+        by_master[master].append(spare)
+    if mapping is None:
+        mapping = first_choice(new, masters, members, cell_nets, places, by_master, targets)
+    owner = {spare: name for name, spare in mapping.items()}
+
+    # Moves and swaps
+    def cost(nets):
+        total = 0.0
+        for net in nets:
+            points = [place_of(other, mapping) for other in members[net]]
+            points = [point for point in points if point is not None]
+            if len(points) > 1:
+                xs = [point[0] for point in points]
+                ys = [point[1] for point in points]
+                total += weight[net] * (max(xs) - min(xs) + max(ys) - min(ys))
+        return total
+
+    for sweep in range(20):
+        gained = 0.0
+        for name in sorted(new):
+            here = mapping[name]
+            best = None
+            for spare in by_master[masters[name]]:
+                if spare == here:
+                    continue
+                other = owner.get(spare)
+                nets = set(cell_nets[name]) | (set(cell_nets[other]) if other else set())
+                before = cost(nets)
+                mapping[name] = spare
+                if other:
+                    mapping[other] = here
+                change = cost(nets) - before
+                mapping[name] = here
+                if other:
+                    mapping[other] = spare
+                if change < -1e-6 and (best is None or change < best[0]):
+                    best = (change, spare, other)
+            if best:
+                change, spare, other = best
+                mapping[name] = spare
+                owner[spare] = name
+                if other:
+                    mapping[other] = here
+                    owner[here] = other
+                else:
+                    del owner[here]
+                gained -= change
+        if gained < 1.0:
+            break
+
+    # Mean place of the cells that each new cell connects to, as placed
+    for name in new:
+        points = [place_of(other, mapping) for net in cell_nets[name] for other in members[net] if other != name]
+        points = [point for point in points if point is not None]
+        if points:
+            targets[name] = (sum(point[0] for point in points) / len(points),
+                             sum(point[1] for point in points) / len(points))
+    return mapping, targets
+
+
+def net_span(netlist, net, places, mapping):
+    """Half perimeter of the box of a net's cells, in um."""
+    pins = [load[0] for load in netlist.loads.get(net, [])] + [netlist.driver[net][0]]
+    points = [places[mapping[name]][1:] if name in mapping else places[name][1:] for name in pins if name in mapping or name in places]
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def buffer_long_nets(patch, netlist, places, spares, mapping):
+    """A net of a new gate that spans over BUFFER_REACH takes a spare buffer,
+    which drives all of its loads. The gates are spares of the smallest
+    drive, and the complex ones among them took over 1 ns to drive such a
+    net at the slow corner. The buffer starts at the free spare nearest its
+    gate, and the moves that follow keep the two together. Returns the
+    buffered nets and the nets from gate to buffer."""
+    taken = set(mapping.values())
+    found = []
+    heavy = set()
+    for name, master, connections, purpose in list(patch.new_cells):
+        if patch.cells[master].sequential or master.startswith('sg13g2_buf'):
+            continue
+        for pin, net in list(connections.items()):
+            if pin not in patch.cells[master].outputs or not netlist.loads.get(net):
+                continue
+            span = net_span(netlist, net, places, mapping)
+            if span <= BUFFER_REACH:
+                continue
+            x, y = places[mapping[name]][1:]
+            free = [(abs(places[spare][1] - x) + abs(places[spare][2] - y), spare)
+                    for spare, spare_master in spares.items()
+                    if spare_master.startswith('sg13g2_buf') and spare not in taken]
+            if not free:
+                raise SystemExit('eco_points: no free spare buffer for %s' % net)
+            distance, spare = min(free)
+            loads = list(netlist.loads[net])
+            driven = patch.net(net.replace('eco_net_', '') + '_buffered')
+            buffer = 'eco_%s_buffer' % name.replace('eco_', '')
+            patch.cell(spares[spare].replace('sg13g2_', ''), buffer, {'A': net, 'X': driven},
+                       'drives the %d loads of %s' % (len(loads), name))
+            for instance, load_pin in loads:
+                patch.move_load(instance, load_pin, driven)
+            mapping[buffer] = spare
+            taken.add(spare)
+            heavy.add(net)
+            found.append((net, span, len(loads), name))
+    return found, heavy
 
 
 def tcl_word(text):
@@ -685,14 +1020,14 @@ def tcl_word(text):
     return '{%s}' % text
 
 
-def write_edits(patch, cells, path):
-    """The patch as layout commands. Every net that a new cell or a moved
-    pin touches is listed, so that the router takes only those again."""
+def write_edits(patch, cells, path, mapping):
+    """The patch as layout commands on the spares. A pin that the patch
+    connects leaves its tie net; every net that a spare or a moved pin
+    touches is listed, so that the router takes only those again."""
     lines = ['# Generated by flow/eco_points.py from the routed base and revision B netlists.',
              'set block [ord::get_db_block]',
-             'set db    [ord::get_db]',
-             'set added_cells {}',
-             'set added_flops {}',
+             'set used_spares {}',
+             'set used_flops {}',
              'set touched_nets {}',
              'proc eco_net {name} {',
              '  set block [ord::get_db_block]',
@@ -703,14 +1038,26 @@ def write_edits(patch, cells, path):
              '  dict set ::touched_nets $name 1',
              '  return $net',
              '}',
+             'proc spare_pin {inst pin name} {',
+             '  set iterm [$inst findITerm $pin]',
+             '  set old [$iterm getNet]',
+             '  if {$old ne "NULL"} {',
+             '    $old setDoNotTouch 0',
+             '    dict set ::touched_nets [$old getName] 1',
+             '    $iterm disconnect',
+             '  }',
+             '  $iterm connect [eco_net $name]',
+             '}',
              '']
     for name, master, connections, purpose in patch.new_cells:
-        lines.append('set inst [odb::dbInst_create $block [$db findMaster %s] %s]' % (master, tcl_word(name)))
-        lines.append('dict set added_cells %s 1' % tcl_word(name))
+        spare = mapping[name]
+        lines.append('set inst [$block findInst %s]' % spare)
+        lines.append('$inst setDoNotTouch 0')
+        lines.append('dict set used_spares %s %s' % (spare, tcl_word(name)))
         if cells[master].sequential:
-            lines.append('lappend added_flops $inst')
+            lines.append('lappend used_flops $inst')
         for pin in sorted(connections):
-            lines.append('[$inst findITerm %s] connect [eco_net %s]' % (pin, tcl_word(connections[pin])))
+            lines.append('spare_pin $inst %s %s' % (pin, tcl_word(connections[pin])))
     for instance, pin, old, new in patch.rewires:
         lines.append('set iterm [[$block findInst %s] findITerm %s]' % (tcl_word(instance), pin))
         lines.append('$iterm disconnect')

@@ -156,8 +156,31 @@ puts "eco_report: chain lengths $lengths"
 # Leaves of the added flops
 # ----------------------------------------------------------------------------
 
+# Used spare flops are judged like added ones.
+set flops $added_names
+set spares_used 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] > 1} {
+      set used 1
+    }
+  }
+  if {[cell_is $inst {antenna}] && [[$inst findITerm A] getNet] ne "NULL"} {
+    set used 1
+  }
+  if {$used && ![string match spare_tie_* [$inst getName]]} {
+    incr spares_used
+    if {[cell_is $inst {^sg13g2_sdf}]} {
+      lappend flops [$inst getName]
+    }
+  }
+}
+puts "eco_report: spares connected $spares_used"
+
 set failed 0
-foreach name $added_names {
+foreach name $flops {
   set inst [$block findInst $name]
   if {![cell_is $inst {^sg13g2_sdf}]} continue
   set net [[$inst findITerm CLK] getNet]
@@ -180,4 +203,4 @@ foreach name $added_names {
 if {$failed || $cell_limit_missed} {
   exit 1
 }
-puts "eco_report: PASS (cell limit, new flops on existing leaves within 100 um)"
+puts "eco_report: PASS (cell limit, new and used spare flops on existing leaves within 100 um)"

@@ -21,12 +21,13 @@ gds   = "$flow/6_final.gds"
 
 # The start is the DEF of the base database copy that the ECO stage read.
 # Only the power grid lies above Metal5, so those layers are frozen whole.
+# Revision B connects spare cells of the base by metal alone, and its loss
+# counts are spare flops whose clocks the base tree already reaches, so the
+# base layers and the clock tree stay as they were.
 [frozen]
 start  = "build/eco/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["u_union_find.g_thread*.u_thread.loss_count*"]
-reason = "the starvation guard adds a two-bit loss count to each find thread, and these eight flops join existing clock-tree leaves"
 
 # ----------------------------------------------------------------------------
 # Revision B goals
