@@ -19,7 +19,7 @@ PLACED        = $(FLOW_OUT)/placed.def
 
 FLOORPLAN_FILES = flow/config.mk flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/pin_order.tsv \
                   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/keepouts.tcl
-PLACE_FILES     = flow/pre_place.tcl flow/regions.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/pre_detail_place.tcl flow/spares.tcl flow/reserve.tcl flow/report_place.tcl flow/picture.tcl
+PLACE_FILES     = flow/pre_place.tcl flow/regions.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/reserve.tcl flow/report_place.tcl flow/picture.tcl
 
 # The netlist comes from synthesis, so the stock flow's own synthesis outputs
 # are marked old and never rebuilt.
@@ -117,7 +117,7 @@ equiv: $(PLACED)
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_FILES   = flow/pre_cts.tcl flow/sram_clock_off.tcl flow/post_cts.tcl tools/estimate.tcl
+CTS_FILES   = flow/pre_cts.tcl flow/sram_clock_off.tcl flow/post_cts.tcl flow/spares.tcl tools/estimate.tcl
 ROUTE_FILES = flow/layers.tcl flow/grt_layers.tcl flow/post_grt.tcl tools/estimate.tcl
 CLOCK_TREE  = $(RESULTS)/4_cts.def
 GLOBAL      = $(RESULTS)/5_1_grt.def

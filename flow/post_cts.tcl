@@ -276,6 +276,14 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares go into free sites once the tree and its repair are done, so
+# that neither sees them.
+source [file join [file dirname [info script]] spares.tcl]
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -digits 3

@@ -6,7 +6,7 @@
 # namespace of its own.
 namespace eval spares {
 
-  foreach var {block db dbu core macros macro_halo edge_margin site_rows tie_loads clock_nets spare_count tie_count counts} {
+  foreach var {block db dbu core macros macro_halo edge_margin site_rows tie_loads spare_count tie_count counts planned} {
     variable $var
   }
 
@@ -42,13 +42,12 @@ namespace eval spares {
     sg13g2_sdfrbp_1 1 sg13g2_antennanp 1
   }
 
-  # Register patterns that place each unit's cluster, and the clock its spare
-  # flops take
+  # Register patterns that place each unit's cluster
   set units {
-    regs   {u_regs.*}   cfg
-    loader {u_loader.*} px
-    sorter {u_sorter.*} px
-    output {u_output.*} px
+    regs   {u_regs.*}
+    loader {u_loader.*}
+    sorter {u_sorter.*}
+    output {u_output.*}
   }
 
   set guard_pitch [expr {round(50.0 * $dbu)}]
@@ -126,12 +125,6 @@ namespace eval spares {
   puts [format "spares: guard area %.1f %.1f %.1f %.1f um" \
     [expr {$gx1 / double($dbu)}] [expr {$gy1 / double($dbu)}] [expr {$gx2 / double($dbu)}] [expr {$gy2 / double($dbu)}]]
 
-  # Clock nets of the spare flops: the free-running nets of a wait counter
-  # and of the register port's ack
-  set clock_nets [dict create \
-    px  [[[lindex [registers u_union_find.g_thread*.u_thread.wait_count*] 0] findITerm CLK] getNet] \
-    cfg [[[lindex [registers u_regs.cfg_ack*] 0] findITerm CLK] getNet]]
-
   # ----------------------------------------------------------------------------
   # Sites
   # ----------------------------------------------------------------------------
@@ -198,13 +191,16 @@ namespace eval spares {
   set spare_count 0
   set tie_count 0
   set counts {}
+  set planned {}
 
   # Each cluster's cells stand side by side in the row nearest its site, and
-  # legalization finds room among the placed cells. Their inputs go to tie
-  # cells of the cluster, at most eight pins each. Spare flops sit on the
-  # clock of their area with reset held low.
-  proc place_cluster {name site masters clock} {
-    foreach var {block db tie_loads clock_nets spare_count tie_count counts} { variable $var }
+  # legalization moves them into the free sites nearby. Their inputs, the
+  # flops' clocks and resets among them, go to tie cells of the cluster, at
+  # most eight pins each. A spare flop on the clock tree would have cost clock
+  # power and changed the tree that the builder balanced, so revision B
+  # joins a used flop to a leaf instead.
+  proc place_cluster {name site masters} {
+    foreach var {block db tie_loads spare_count tie_count counts planned} { variable $var }
     lassign $site x y
     set row [row_of $y]
     set row_y [[$row getBBox] yMin]
@@ -220,6 +216,7 @@ namespace eval spares {
       $inst setOrient [$row getOrient]
       $inst setLocation $left $row_y
       $inst setPlacementStatus PLACED
+      dict set planned [$inst getName] [list $left $row_y]
       incr left [[$inst getMaster] getWidth]
       lappend cells $inst
       dict incr counts $master
@@ -231,10 +228,6 @@ namespace eval spares {
     foreach inst $cells {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect [dict get $clock_nets $clock]
-          continue
-        }
         if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
         lappend pins $iterm
       }
@@ -244,6 +237,7 @@ namespace eval spares {
       $tie setOrient [$row getOrient]
       $tie setLocation $left $row_y
       $tie setPlacementStatus PLACED
+      dict set planned [$tie getName] [list $left $row_y]
       incr left [[$tie getMaster] getWidth]
       set net [odb::dbNet_create $block "[$tie getName]_net"]
       [$tie findITerm L_LO] connect $net
@@ -261,7 +255,7 @@ namespace eval spares {
     }
   }
 
-  proc deal_sites {area plan sites clock} {
+  proc deal_sites {area plan sites} {
     set masters [dealt $plan]
     set clusters {}
     set index 0
@@ -270,19 +264,19 @@ namespace eval spares {
       incr index
     }
     dict for {site cells} $clusters {
-      place_cluster "${area}$site" [lindex $sites $site] $cells $clock
+      place_cluster "${area}$site" [lindex $sites $site] $cells
     }
   }
 
-  deal_sites g $guard_plan $guard_sites px
+  deal_sites g $guard_plan $guard_sites
   set grid_cells [dealt $grid_plan]
   set index 0
   foreach site $grid_sites {
     place_cluster "r$index" $site [lrange [concat $grid_cells $grid_cells] [expr {$index % [llength $grid_cells]}] \
-      [expr {$index % [llength $grid_cells] + 3}]] px
+      [expr {$index % [llength $grid_cells] + 3}]]
     incr index
   }
-  foreach {unit pattern clock} $units {
+  foreach {unit pattern} $units {
     set xs {}
     set ys {}
     foreach inst [registers $pattern] {
@@ -290,10 +284,31 @@ namespace eval spares {
       lappend xs $x
       lappend ys $y
     }
-    place_cluster $unit [list [percentile $xs 0.5] [percentile $ys 0.5]] [dealt $unit_plan] $clock
+    place_cluster $unit [list [percentile $xs 0.5] [percentile $ys 0.5]] [dealt $unit_plan]
   }
 
-  puts "spares: [llength $guard_sites] guard sites, [llength $grid_sites] grid sites, [expr {[llength $units] / 3}] unit clusters"
+  # Legalization moves the spares alone, so that the placement and the clock
+  # tree stay as they were built.
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || [$inst getPlacementStatus] in {FIXED LOCKED FIRM}} continue
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  set largest 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lassign [dict get $planned [$inst getName]] px py
+    set largest [expr {max($largest, abs($x - $px) + abs($y - $py))}]
+  }
+  puts [format "spares: largest move in legalization %.1f um" [expr {$largest / double($dbu)}]]
+
+  puts "spares: [llength $guard_sites] guard sites, [llength $grid_sites] grid sites, [expr {[llength $units] / 2}] unit clusters"
   puts "spares: $spare_count spare cells and $tie_count tie cells placed"
   dict for {master count} [lsort -stride 2 -index 0 $counts] {
     puts [format "spares: %-18s %4d" $master $count]
