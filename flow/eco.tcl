@@ -38,6 +38,7 @@ global_route -start_incremental
 source $::env(ECO_FLOW_DIR)/eco_common.tcl
 source $::env(ECO_EDITS)
 puts "eco: [dict size $used_spares] spares used, [llength $used_flops] of them registers"
+source $::env(ECO_FLOW_DIR)/eco_clocks.tcl
 source $::env(ECO_FLOW_DIR)/eco_chains.tcl
 
 source $::env(ECO_FLOW_DIR)/eco_route.tcl

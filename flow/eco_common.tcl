@@ -73,3 +73,19 @@ proc clock_root {net} {
   return ""
 }
 
+# Clock gates between a clock net and its port
+proc clock_gates {net} {
+  set gates {}
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set gated [string match *gcp* [[$inst getMaster] getName]]
+    if {$gated} {
+      lappend gates [$inst getName]
+    }
+    set net [[$inst findITerm [expr {$gated ? "CLK" : "A"}]] getNet]
+  }
+  return $gates
+}

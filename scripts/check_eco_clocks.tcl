@@ -118,15 +118,20 @@ dict for {name cell} $eco_cells {
 
 set added {}
 set removed 0
+# A spare flop waits with its clock on a tie net (spare_tie_*), so one that
+# revision B put on a leaf is judged like a new register.
+set spares_clocked {}
 dict for {name net} $base_registers {
   if {![dict exists $eco_registers $name]} {
     incr removed
+  } elseif {[string match spare_tie_* $net] && [dict get $eco_registers $name] ne $net} {
+    lappend spares_clocked $name
   } elseif {[dict get $eco_registers $name] ne $net} {
     fault "register $name moved from clock net $net to [dict get $eco_registers $name]"
   }
 }
 dict for {name net} $eco_registers {
-  if {[dict exists $base_registers $name]} continue
+  if {[dict exists $base_registers $name] && $name ni $spares_clocked} continue
   if {![dict exists $eco_nets $net]} {
     fault "new register $name is clocked by $net, which no clock reaches"
     continue
@@ -163,7 +168,7 @@ dict for {net entry} $eco_nets {
 
 set new_count [llength [concat {*}[dict values $added]]]
 verdict check_eco_clocks [join [list \
-  "$new_count new registers on [dict size $added] base leaves" \
+  "$new_count new or used spare registers on [dict size $added] base leaves" \
   "$removed base registers removed" \
   "[dict size $base_cells] clock cells unchanged" \
   "largest clock net $largest of $max_leaf"] {, }]

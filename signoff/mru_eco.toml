@@ -21,13 +21,14 @@ gds   = "$flow/6_final.gds"
 
 # The start is the DEF of the base database copy that the ECO stage read.
 # Only the power grid lies above Metal5, so those layers are frozen whole.
-# Revision B connects spare cells of the base by metal alone, and its loss
-# counts are spare flops whose clocks the base tree already reaches, so the
-# base layers and the clock tree stay as they were.
+# Revision B connects spare cells of the base by metal alone, so the base
+# layers stay as they were.
 [frozen]
 start  = "build/eco/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+except = ["spare_*_sdfrbp_1_*"]
+reason = "the loss counts are spare flops of the base, whose clocks wait on tie cells until revision B joins them to existing clock-tree leaves"
 
 # ----------------------------------------------------------------------------
 # Revision B goals

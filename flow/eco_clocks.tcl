@@ -1,0 +1,53 @@
+# ============================================================================
+# eco_clocks.tcl : clock leaves that used spare flops may join
+# ============================================================================
+
+# Leaves of the free-running register tree. Leaves behind a clock gate and
+# SRAM clock leaves are left out, the latter so that the macros' clock
+# arrival stays as it was.
+proc leaf_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set leaves {}
+set sram_leaves {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[[$inst getMaster] isBlock]} {
+      dict set sram_leaves [$net getName] 1
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [cell_class [[[$driver getInst] getMaster] getName]] ni {buffer inverter}} continue
+    dict set leaves [$net getName] [$driver getInst]
+  }
+}
+foreach net [dict keys $sram_leaves] {
+  dict unset leaves $net
+}
+
+set register_clock [clock_root [[[$block findInst [lindex [lmap inst [$block getInsts] { expr {[string match *.wait_count* [$inst getName]] ? [$inst getName] : [continue]} }] 0]] findITerm CLK] getNet]]
+set leaf_reach [expr {round(100.0 * $dbu)}]
+proc usable_leaf {net} {
+  global register_clock leaves block
+  return [expr {[dict exists $leaves $net] && [clock_root [$block findNet $net]] eq $register_clock
+                && ![llength [clock_gates [$block findNet $net]]]}]
+}
+
+# A leaf that a flop at a place can join with at most 7 sinks
+proc near_free_leaf {net x y} {
+  global leaves leaf_reach block
+  if {$net eq "NULL" || ![usable_leaf [$net getName]] || [leaf_sinks $net] >= 7} {
+    return 0
+  }
+  lassign [location [dict get $leaves [$net getName]]] bx by
+  return [expr {hypot($bx - $x, $by - $y) <= $leaf_reach}]
+}
