@@ -101,13 +101,16 @@ early: $(PLACED)
 
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR = $(realpath $(FLOW_OUT))/equiv
+# EQUIV_STAGE=6_final proves the routed block with its spare cells, which
+# are added after the clock tree.
+EQUIV_STAGE ?= 3_place
+EQUIV_DIR    = $(realpath $(FLOW_OUT))/equiv_$(EQUIV_STAGE)
 
-equiv: $(PLACED)
+equiv: $(if $(filter 6_final,$(EQUIV_STAGE)),$(FINAL_GDS),$(PLACED))
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call reference,$(EQUIV_DIR)/in/ref.v,$(RTL_LIST),$(NUM_THREADS)) > $(EQUIV_DIR)/ref.log 2>&1
-	STAGE_DB=$(RESULTS)/3_place.odb NETLIST_OUT=$(EQUIV_DIR)/in/net.v \
+	STAGE_DB=$(RESULTS)/$(EQUIV_STAGE).odb NETLIST_OUT=$(EQUIV_DIR)/in/net.v \
 	  $(call layout_script,flow/write_netlist.tcl) > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(SYNTH_OUT)/stages $(EQUIV_DIR)/in/stages
 	$(call prove_job,tools/equiv.yaml.in,$(EQUIV_DIR)/job.yaml)

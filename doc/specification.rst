@@ -779,6 +779,76 @@ Signals use Metal1 to Metal5, and only Metal5 crosses the macros. Over a node
 macro the power straps take at most a quarter of the 398 Metal5 tracks, which
 leaves about 298 for the crossbar legs to the far banks.
 
+7.6  Spare cells
+----------------
+
+The base carries spare cells, so that revision B and any later fix of
+either revision are metal-only changes that share every base layer. The
+plan takes what revision B's guard and REVISION decode need once mapped onto
+the spare masters, and adds room for one later fix of about the same size.
+The masters are small NAND and NOR gates (with an inverted input where the
+guard needs one), AOI and OAI gates, AND and OR gates, an inverter, a mux,
+buffers of two drives, a scan flop with reset and the tie cells. A gate of
+revision B that no spare master carries is built from spare masters (an
+A21O as an A21OI and an inverter), and a flop without the inverted output
+takes the spare scan flop, whose extra output stays open.
+
+The spares are placed in three kinds of area, listed below.
+
+====================================  ==========================================  =========
+Area                                  Place                                       Cells
+====================================  ==========================================  =========
+Guard area                            Box of the find threads' state, address     480
+                                      and trail-count registers (10th to 90th
+                                      percentile), widened by 150 um, on a
+                                      50 um grid of sites
+Grid                                  200 um grid over the rest of the core,      124
+                                      off the macros and the pin columns, four
+                                      cells a site
+Register port, loader, sorter,        Median place of each unit's registers       4 x 31
+output
+====================================  ==========================================  =========
+
+The guard area holds twice the guard's mapped cells of each master, and
+buffers for its long nets. Its masters are dealt out in turn over its 124
+sites, so that each master recurs every few sites. Each unit cluster holds
+two or three cells of each master, among them the NOR3 and NAND3 of the
+REVISION decode beside the register port.
+
+The spares are added once the clock tree is built and repaired, by query
+of the placed registers (``flow/spares.tcl``). Every other cell is locked
+while they are legalized into the free sites nearest their planned places,
+so the placement and the clock tree stay as they were built. Added before
+legalization, with their flops on the clock, the spares took the tree to
+1.89 ns insertion and 478 ps register skew (run eco-5). Their inputs are
+tied low through tie cells of at most eight loads each, the flops' clock and
+reset among them, and their outputs are open. Spares, tie cells and tie
+nets are kept from repair and removal. A spare flop with its clock tied off
+costs no clock power and leaves the tree as the builder balanced it. The
+ECO then joins a used one to an existing leaf with a free sink, as the
+requirements allow for revision B's flops. Spare flops stay out of the scan
+chains until a change uses them.
+
+A metal-only change cannot add an antenna diode. Forty spare diodes
+(``sg13g2_antennanp``) lie among the spares. The ECO stage routes the
+changed nets, checks antennas and connects a net that breaks the rules to
+the nearest free spare diode before it routes that net again.
+
+The base RTL does not change. The equivalence checker proves the routed
+netlist with its spares equal to the RTL (``make equiv EQUIV_STAGE=6_final``),
+and so do the sign-off command's equivalence checks. The project's checks of
+unloaded cells and scan chains on the routed block name the spares by their
+pattern (``spare_*``), count them apart and give the reason. The floorplan
+check, which gives the utilization, does the same, but it reads the placed
+block, before the spares go in. With them the routed block's cells and
+macros take 51.7% of the core, the spares and their tie cells 0.35%.
+
+Revision B's guard enters ahead of the grants, which also reach the wait
+counters in the IO column, and spares of the smallest drive give it about
+1.8 ns there. Setup repair in the base therefore aims at 1.8 ns of margin
+on every path (``SETUP_SLACK_MARGIN``). On the paths it could not improve it
+keeps what it found, and the base's worst slack stays about 1.3 ns.
+
 8  Power Grid
 =============
 
@@ -894,7 +964,9 @@ the crossings of section 6.2 and on the reset inputs.
 Revision B adds a starvation guard to the bank arbiters after netlist freeze,
 within at most 200 cells added or moved, with the macros, pins, clock tree
 and power grid frozen. New flops join existing clock leaves and scan chains.
-The base layout keeps these reserves:
+Revision B is built on spare cells of the base by metal alone, so both
+revisions share every base layer (section 7.6). The base layout keeps these
+reserves:
 
 * Hop cycle 1 keeps at least 1.5 ns of setup slack at the slow corner.
 * The bank-port areas stay below 60% placement density.
@@ -907,7 +979,8 @@ The guard follows the priority rule of section 5.3. On the contention image
 revision B must hold every bank wait to 12 cycles or less.
 
 Revision B's RTL is a patch on a copy of the base RTL. It keeps every
-register of the base with its name and logic, and adds only the loss counts.
+register of the base with its name and logic, and adds only the loss counts
+and the REVISION constant of the read mux.
 The next table compares the change with the reserves (run guard-1).
 
 ==============================  =================================  ==============================
@@ -960,7 +1033,9 @@ input that carries the thread's bank select is masked, together with the
 thread's grant at that bank. The guard then adds per bank two terms for
 "no thread requests while starving" and one mask for the sequencer and each
 of threads 0 to 2. Thread 3 needs no mask, because every starving thread
-already outranks it. Each thread gets its loss count. The loads of the chain
+already outranks it. Each thread gets its loss count, whose starving flag
+has four copies, one for each two banks, so that thread 1's flag, which
+three guard inputs of a bank read, stays within the fanout limit. The loads of the chain
 input nets move to the masked copies, except the sequencer's wait counter,
 which reads the request together with the grant and must keep the unmasked
 request. Before any command is written, the patched netlist is compared with
@@ -971,27 +1046,36 @@ starving. The equivalence checker then proves the routed database against
 the revision B RTL in one run. There is no proof loop, so the stage does not
 depend on patterns to converge.
 
-New logic cells are placed at the mean place of the cells that they connect
-to, mostly in the bank-port strips. No base cell changes its function. The
-loss-count flops are scan flops of the swap's family. Each joins the nearest
-existing leaf of the free-running register tree within 100 um that keeps at
-most 7 sinks, or 8 where none has room for a seventh, never an SRAM clock
-leaf or a leaf behind a clock gate. It is placed within about 8 um of that
-leaf's buffer before legalization, on the line to its logic, so that its
-clock wire stays short (run eco-4). It joins the shortest scan chain with a
-flop within 300 um, between two of its flops, so no chain end moves. The
-buffers that repair adds are placed at the mean place of the cells that
-they connect, as the new logic is. Every start cell stays
-locked while new cells are legalized and repaired, and the macros, pins,
-clock buffers and power grid are not touched. Only nets whose pins changed
-are routed again, on Metal2 to Metal5, and fill is renewed only where cells
-came or went. Cells that the patch or the repair leaves without loads are
-removed. Setup repair ahead of routing only resizes cells. The new paths run
-on long nets, where the slow corner's wire pricing (1.12 times the
-extraction rules) costs most, so after detailed routing the stage extracts
-the wires, scales them to the slow corner and sizes setup again, in at most
-three rounds, until the scaled slack reaches the 0.3 ns that the sizing
-aims at (runs size-1 and eco-4).
+Revision B also adds REVISION at offset 0x20, which reads 1 (MRU Interface,
+section 4.2). Its decode of the word address and the read strobe sets bit 0
+of the read data register, which reads 0 there in the base.
+
+The stage builds every gate of the guard, the loss counts and the REVISION
+decode on spare cells of the base (section 7.6), connected by metal alone.
+No cell is added, removed, moved or resized, fill and decap stay as they
+are, and no base cell changes its function. Each gate first takes the free
+spare of its master nearest the mean place of the cells that it connects
+to, shortest pairs first. Moves to other free spares and swaps between two
+gates of a master then shorten the nets, the bank guards' three times over,
+since they lie on cycle 1 of the find hop, until no move gains. A new net
+that then spans over 150 um takes a spare buffer, since a complex gate of
+the smallest drive took over 1 ns to drive such a net at the slow corner,
+and further moves keep each buffer beside its gate. The loss-count flops
+are spare scan flops. Each takes the thread's reset and joins a scan chain
+of its clock between two flops within 300 um, so no chain end moves, ahead
+of a flop whose leaf it can join. Its clock then joins that leaf, which
+keeps at most 7 sinks and whose buffer lies within 100 um. The new scan link
+then has no clock skew, since the ECO cannot add a delay cell, and a link
+ahead of a flop on another leaf missed hold by 16 to 39 ps (run eco-5).
+Where no such place is in reach, the flop joins the nearest free-running
+register leaf within 100 um that keeps at most 7 sinks, or 8. SRAM leaves
+and gated leaves are never used. The points list gives every spare used
+with its new purpose.
+
+Only nets whose pins changed are routed again, on Metal2 to Metal5, and a
+net that breaks the antenna rules takes a spare diode (section 7.6). Timing
+is not repaired, since repair would add or resize cells. The equivalence
+checker proves the routed database against revision B's RTL in one run.
 
 11  Size
 ========
