@@ -97,4 +97,4 @@ if {[llength $unloaded]} {
   puts "check_unloaded_cells: [llength $unloaded] faults"
   exit 1
 }
-puts "check_unloaded_cells: PASS, every output of $checked logic cells has a load, and $spares spare cells have open outputs"
+puts "check_unloaded_cells: PASS, every output of $checked logic cells has a load, and $spares spare cells drive nothing"
