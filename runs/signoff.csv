@@ -1,32 +1,32 @@
 name,figure,value
 mru,bench_contention_max_wait,267
 mru,bench_cycles,32853
-mru,cell_area_um2,613674
+mru,cell_area_um2,625455
 mru,core_area_um2,3.06572e+06
 mru,die_area_um2,3.17542e+06
 mru,excepted_endpoints,2688
 mru,exceptions,16
-mru,hold_slack_ns,0.05369
+mru,hold_slack_ns,0.076344
 mru,max_delays_ns,10
 mru,period_ns,10
-mru,power_mw,33.8544
-mru,setup_slack_ns,1.32713
+mru,power_mw,33.5108
+mru,setup_slack_ns,1.28127
 mru,synth_cells,29445
 mru,timed_endpoints,25288
-mru,wire_length_um,3.07173e+06
+mru,wire_length_um,3.12745e+06
 mru_eco,bench_contention_max_wait,5
 mru_eco,bench_cycles,32839
-mru_eco,cell_area_um2,611545
-mru_eco,cells_added_moved,139
+mru_eco,cell_area_um2,625455
+mru_eco,cells_added_moved,0
 mru_eco,core_area_um2,3.06572e+06
 mru_eco,die_area_um2,3.17542e+06
 mru_eco,excepted_endpoints,2704
 mru_eco,exceptions,16
-mru_eco,hold_slack_ns,0.0437
+mru_eco,hold_slack_ns,0.076282
 mru_eco,max_delays_ns,10
 mru_eco,period_ns,10
-mru_eco,power_mw,33.5347
-mru_eco,setup_slack_ns,0.232048
-mru_eco,synth_cells,29594
+mru_eco,power_mw,33.5788
+mru_eco,setup_slack_ns,0.165143
+mru_eco,synth_cells,30382
 mru_eco,timed_endpoints,25336
-mru_eco,wire_length_um,3.12481e+06
+mru_eco,wire_length_um,3.1647e+06
