@@ -45,4 +45,7 @@ release-3  f56292a   sign-off, B     +0.218    0.00      +0.043    0         0  
 eco-4      a036b69   rev. B ECO      +0.232    0.00      +0.044    --        --     611,545      ``eco-4.rst``
 release-4  2bec69c   sign-off        +1.306    0.00      +0.044    0         0      609,515      ``release-4.rst``
 release-4  2bec69c   sign-off, B     +0.232    0.00      +0.044    0         0      611,545      ``release-4.rst``
+eco-5      08f7ac2   rev. B spares   +0.165    0.00      +0.076    --        --     625,455      ``eco-5.rst``
+spares-1   08f7ac2   sign-off        +1.281    0.00      +0.076    0         0      625,455      ``spares-1.rst``
+spares-1   08f7ac2   sign-off, B     +0.165    0.00      +0.076    0         0      625,455      ``spares-1.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
