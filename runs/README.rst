@@ -48,4 +48,6 @@ release-4  2bec69c   sign-off, B     +0.232    0.00      +0.044    0         0  
 eco-5      08f7ac2   rev. B spares   +0.165    0.00      +0.076    --        --     625,455      ``eco-5.rst``
 spares-1   08f7ac2   sign-off        +1.281    0.00      +0.076    0         0      625,455      ``spares-1.rst``
 spares-1   08f7ac2   sign-off, B     +0.165    0.00      +0.076    0         0      625,455      ``spares-1.rst``
+release-5  ecd8eda   sign-off        +1.281    0.00      +0.076    0         0      625,455      ``release-5.rst``
+release-5  ecd8eda   sign-off, B     +0.165    0.00      +0.076    0         0      625,455      ``release-5.rst``
 =========  ========  ==============  ========  ========  ========  ========  =====  ===========  =======================
