@@ -21,7 +21,10 @@ the interface path groups, the cells that drive nothing (none of 37,177
 logic cells, and 728 spare cells counted apart), the scan shift through all
 eight chains (5,224 flops, 32 spare flops left out) and the four-state run.
 The routed base DEF is equal, byte for byte, to that of the main build of
-the same inputs, which make had rebuilt stage by stage.
+the same inputs, which make had rebuilt stage by stage. On that build,
+``make equiv EQUIV_STAGE=6_final`` proved the routed netlist with its spares
+equal to the RTL, and the sign-off command's equivalence and RTL checks
+passed on it here.
 
 The table compares the base with release 1.1.
 
