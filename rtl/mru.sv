@@ -124,6 +124,7 @@ module mru #(
   logic        sorter_clock_enable;
   logic        resolve_clock_enable;
   logic        output_clock_enable;
+  logic        engine_clock_enable;
 
   mru_ctrl u_ctrl (
     .clk                  (clk_px),
@@ -158,7 +159,8 @@ module mru #(
     .loader_clock_enable  (loader_clock_enable),
     .sorter_clock_enable  (sorter_clock_enable),
     .resolve_clock_enable (resolve_clock_enable),
-    .output_clock_enable  (output_clock_enable)
+    .output_clock_enable  (output_clock_enable),
+    .engine_clock_enable  (engine_clock_enable)
   );
 
   // ---- Phase unit clocks ---------------------------------------------------
@@ -167,6 +169,7 @@ module mru #(
   logic clk_sorter;
   logic clk_resolve;
   logic clk_output;
+  logic clk_engine;
 
   mru_clock_gate u_gate_loader (
     .clk_in      (clk_px),
@@ -194,6 +197,13 @@ module mru #(
     .enable      (output_clock_enable),
     .test_enable (scan_en),
     .clk_out     (clk_output)
+  );
+
+  mru_clock_gate u_gate_engine (
+    .clk_in      (clk_px),
+    .enable      (engine_clock_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_engine)
   );
 
   // ---- Shared buses --------------------------------------------------------
@@ -342,6 +352,7 @@ module mru #(
     .WINDOW      (WINDOW)
   ) u_union_find (
     .clk           (clk_px),
+    .clk_engine    (clk_engine),
     .rst_n         (rst_px_sync_n),
     .scan_en       (scan_en),
     .roi_width_m1  (roi_width_m1),

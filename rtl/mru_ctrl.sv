@@ -45,7 +45,8 @@ module mru_ctrl (
   output logic        loader_clock_enable,
   output logic        sorter_clock_enable,
   output logic        resolve_clock_enable,
-  output logic        output_clock_enable
+  output logic        output_clock_enable,
+  output logic        engine_clock_enable
 );
 
   typedef enum logic [3:0] {
@@ -73,10 +74,12 @@ module mru_ctrl (
   logic [1:0]  sorter_tail;
   logic [1:0]  resolve_tail;
   logic [1:0]  output_tail;
+  logic [1:0]  engine_tail;
   logic        loader_phase;
   logic        sorter_phase;
   logic        resolve_phase;
   logic        output_phase;
+  logic        engine_phase;
 
   // ---- Start request from clk_cfg ------------------------------------------
 
@@ -261,6 +264,7 @@ module mru_ctrl (
   assign sorter_phase  = (state == ST_PREFIX) | (state == ST_SCATTER) | clear_start | clear_pending | clear_busy;
   assign resolve_phase = (state == ST_RESOLVE);
   assign output_phase  = (state == ST_OUTPUT);
+  assign engine_phase  = (state == ST_UNION_FIND);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,11 +272,13 @@ module mru_ctrl (
       sorter_tail  <= 2'b00;
       resolve_tail <= 2'b00;
       output_tail  <= 2'b00;
+      engine_tail  <= 2'b00;
     end else begin
       loader_tail  <= {loader_tail[0], loader_phase};
       sorter_tail  <= {sorter_tail[0], sorter_phase};
       resolve_tail <= {resolve_tail[0], resolve_phase};
       output_tail  <= {output_tail[0], output_phase};
+      engine_tail  <= {engine_tail[0], engine_phase};
     end
   end
 
@@ -282,5 +288,6 @@ module mru_ctrl (
   assign sorter_clock_enable  = sorter_phase | (|sorter_tail) | ~rst_n;
   assign resolve_clock_enable = resolve_phase | (|resolve_tail) | ~rst_n;
   assign output_clock_enable  = output_phase | (|output_tail) | ~rst_n;
+  assign engine_clock_enable  = engine_phase | (|engine_tail) | ~rst_n;
 
 endmodule

@@ -8,6 +8,7 @@ module mru_find_thread #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 start,
   input  logic [11:0]          start_node,
@@ -71,10 +72,28 @@ module mru_find_thread #(
   assign bank_wdata = result_root;
 
   // --------------------------------------------------------------------------
+  // Thread clock
+  // --------------------------------------------------------------------------
+
+  // An idle thread without a result loads nothing, and its wait count is
+  // already zero, so its clock stops until the next start.
+  logic clock_enable;
+  logic clk_thread;
+
+  assign clock_enable = start | (state != IDLE) | result_valid | ~rst_n;
+
+  mru_clock_gate u_gate (
+    .clk_in      (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .clk_out     (clk_thread)
+  );
+
+  // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_thread or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
       trail_count  <= '0;
@@ -141,7 +160,7 @@ module mru_find_thread #(
   // Datapath
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_thread) begin
     case (state)
       IDLE: begin
         if (start) begin
@@ -192,7 +211,7 @@ module mru_find_thread #(
   // Wait counter
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_thread or negedge rst_n) begin
     if (!rst_n) begin
       wait_count <= '0;
     end else if (!(bank_req & ~bank_gnt)) begin

@@ -10,7 +10,9 @@ module mru_sequencer #(
   parameter int TABLE_SIZE  = WINDOW + 1
 ) (
   input  logic                                  clk,
+  input  logic                                  clk_engine,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  start,
   input  logic [12:0]                           pixel_total,
   input  logic [5:0]                            roi_width_m1,
@@ -116,7 +118,7 @@ module mru_sequencer #(
   assign sort_req   = active & fetch_more & (~word_waiting | index_load);
   assign sort_addr  = fetch_word[9:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       active       <= 1'b0;
       fetch_word   <= '0;
@@ -168,7 +170,7 @@ module mru_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     if (index_load) begin
       index_word <= sort_rdata;
     end
@@ -270,7 +272,7 @@ module mru_sequencer #(
   assign second_next = second_pending & ~(bank_gnt & ~first_pending);
   assign read_finish = read_busy & ((first_next | second_next) == 8'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       read_busy      <= 1'b0;
       first_pending  <= '0;
@@ -290,7 +292,7 @@ module mru_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     if (admit) begin
       read_slot   <= tail;
       read_x      <= admit_x;
@@ -323,7 +325,7 @@ module mru_sequencer #(
   logic [5:0]           eval_x;
   logic [5:0]           eval_y;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       access_valid  <= '0;
       access_last   <= 1'b0;
@@ -339,7 +341,7 @@ module mru_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     access_second  <= ~first_pending;
     access_slot    <= read_slot;
     access_x       <= read_x;
@@ -359,7 +361,7 @@ module mru_sequencer #(
   logic [3:0][28:0] up_word;
   logic [3:0][28:0] down_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     for (int c = 0; c < 4; c++) begin
       logic [2:0] same_bank;
       logic [2:0] other_bank;
@@ -570,7 +572,7 @@ module mru_sequencer #(
     thread_child = {cy, cx};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       dispatch_valid <= 1'b0;
     end else if (start) begin
@@ -582,7 +584,7 @@ module mru_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     if (pick_take) begin
       dispatch_slot <= pick_slot;
       dispatch_pos  <= pick_pos;
@@ -631,7 +633,7 @@ module mru_sequencer #(
   logic [WINDOW-1:0] slot_busy;
   logic [WINDOW-1:0] slot_evaluated;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy      <= '0;
       slot_evaluated <= '0;
@@ -665,21 +667,42 @@ module mru_sequencer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     for (int s = 0; s < WINDOW; s++) begin
       if (admit && tail == SLOT_BITS'(s)) begin
         slot_pixel[s] <= index;
       end
-      if (eval_valid && eval_slot == SLOT_BITS'(s)) begin
+    end
+  end
+
+  // A slot's entries load only when the slot is evaluated or one of its
+  // finds is accepted, so each slot has its own clock.
+  for (genvar s = 0; s < WINDOW; s++) begin : g_slot
+    logic slot_eval;
+    logic slot_accept;
+    logic clk_slot;
+
+    assign slot_eval   = eval_valid & (eval_slot == SLOT_BITS'(s));
+    assign slot_accept = accept & (accept_tag[TAG_WIDTH-1:3] == SLOT_BITS'(s));
+
+    mru_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (slot_eval | slot_accept),
+      .test_enable (scan_en),
+      .clk_out     (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      if (slot_eval) begin
         slot_mask[s]  <= own_mask;
         slot_value[s] <= own_value;
       end
       for (int pos = 0; pos < 8; pos++) begin
-        if (eval_valid && eval_slot == SLOT_BITS'(s)) begin
+        if (slot_eval) begin
           slot_root[s][pos]       <= eval_node[pos];
           slot_root_value[s][pos] <= eval_value[pos];
           cand_below[s][pos]      <= eval_below[pos];
-        end else if (accept && accept_tag == TAG_WIDTH'({SLOT_BITS'(s), 3'(pos)})) begin
+        end else if (accept_tag[2:0] == 3'(pos)) begin
           slot_root[s][pos]       <= accept_root;
           slot_root_value[s][pos] <= accept_value;
           cand_below[s][pos]      <= accept_below;

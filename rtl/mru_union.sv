@@ -9,7 +9,9 @@ module mru_union #(
   parameter int LINKS      = 4
 ) (
   input  logic                           clk,
+  input  logic                           clk_engine,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic                           start,
   input  logic [12:0]                    pixel_total,
   input  logic                           threads_idle,
@@ -258,7 +260,7 @@ module mru_union #(
 
   assign finish = busy & (retired == pixel_total) & ~work_valid & writes_idle & threads_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       busy        <= 1'b0;
       done        <= 1'b0;
@@ -339,55 +341,90 @@ module mru_union #(
   // Datapath
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     if (select_fire) begin
       stage_lane    <= select_lane;
       stage_root    <= correct_root;
       stage_value   <= correct_value;
       stage_group   <= correct_group;
     end
-
     total_value <= value_next;
     link_node   <= link_next;
     link_group  <= group_next;
+    if (load) begin
+      total_value <= slot_value[load_slot];
+      link_group  <= '0;
+    end
+  end
+
+  // An entry loads only in a commit that writes it or that relinks its
+  // group, so each entry has its own clock.
+  for (genvar e = 0; e < TABLE_SIZE; e++) begin : g_entry
+    logic entry_new;
+    logic entry_relink;
+    logic clk_entry;
+
+    assign entry_new    = commit & (table_next == TABLE_BITS'(e));
+    assign entry_relink = commit & ((table_group[e] & group_next) != '0);
+
+    mru_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (entry_new | entry_relink),
+      .test_enable (scan_en),
+      .clk_out     (clk_entry)
+    );
 
     // Entries whose root was linked now take this pixel as their root
-    if (commit) begin
-      for (int e = 0; e < TABLE_SIZE; e++) begin
-        if (table_next == TABLE_BITS'(e)) begin
-          table_pixel[e]      <= work_pixel;
-          table_root[e]       <= work_pixel;
-          table_root_value[e] <= final_value;
-          table_group[e]      <= new_group;
-          table_link[e]       <= link_next;
-          for (int l = 0; l < LINKS; l++) begin
-            table_link_valid[e][l] <= (LINK_BITS'(l) < count_next);
-          end
-        end else if ((table_group[e] & group_next) != '0) begin
-          table_root[e]       <= work_pixel;
-          table_root_value[e] <= final_value;
-          table_group[e]      <= new_group;
+    always_ff @(posedge clk_entry) begin
+      table_root[e]       <= work_pixel;
+      table_root_value[e] <= final_value;
+      table_group[e]      <= new_group;
+      if (entry_new) begin
+        table_pixel[e] <= work_pixel;
+        table_link[e]  <= link_next;
+        for (int l = 0; l < LINKS; l++) begin
+          table_link_valid[e][l] <= (LINK_BITS'(l) < count_next);
         end
       end
-
-      bank_wdata    <= {3'b000, 1'b1, final_value, 8'h00, work_pixel};
-      write_bank[0] <= {work_pixel[6], work_pixel[1:0]};
-      write_addr[0] <= {work_pixel[11:7], work_pixel[5:2]};
-      for (int l = 0; l < LINKS; l++) begin
-        write_bank[1+l] <= {link_next[l][6], link_next[l][1:0]};
-        write_addr[1+l] <= {link_next[l][11:7], link_next[l][5:2]};
-      end
     end
+  end
 
-    if (load) begin
-      work_pixel     <= slot_pixel[load_slot];
-      work_mask      <= slot_mask[load_slot];
-      work_saturated <= slot_saturated[load_slot];
-      work_root      <= slot_root[load_slot];
-      work_value     <= slot_root_value[load_slot];
-      total_value    <= slot_value[load_slot];
-      link_group     <= '0;
+  // Write list
+  logic clk_write;
+
+  mru_clock_gate u_gate_write (
+    .clk_in      (clk),
+    .enable      (commit),
+    .test_enable (scan_en),
+    .clk_out     (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    bank_wdata    <= {3'b000, 1'b1, final_value, 8'h00, work_pixel};
+    write_bank[0] <= {work_pixel[6], work_pixel[1:0]};
+    write_addr[0] <= {work_pixel[11:7], work_pixel[5:2]};
+    for (int l = 0; l < LINKS; l++) begin
+      write_bank[1+l] <= {link_next[l][6], link_next[l][1:0]};
+      write_addr[1+l] <= {link_next[l][11:7], link_next[l][5:2]};
     end
+  end
+
+  // Work registers
+  logic clk_work;
+
+  mru_clock_gate u_gate_work (
+    .clk_in      (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .clk_out     (clk_work)
+  );
+
+  always_ff @(posedge clk_work) begin
+    work_pixel     <= slot_pixel[load_slot];
+    work_mask      <= slot_mask[load_slot];
+    work_saturated <= slot_saturated[load_slot];
+    work_root      <= slot_root[load_slot];
+    work_value     <= slot_root_value[load_slot];
   end
 
   // --------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module mru_union_find #(
   parameter int WINDOW      = 4
 ) (
   input  logic             clk,
+  input  logic             clk_engine,
   input  logic             rst_n,
   input  logic             scan_en,
 
@@ -46,7 +47,7 @@ module mru_union_find #(
   logic        counting;
   logic        run_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       counting  <= 1'b0;
       run_start <= 1'b0;
@@ -66,7 +67,7 @@ module mru_union_find #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_engine) begin
     if (uf_start) begin
       pixel_total <= '0;
       addend      <= {7'd0, roi_width_m1} + 13'd1;
@@ -134,7 +135,9 @@ module mru_union_find #(
     .TABLE_SIZE  (TABLE_SIZE)
   ) u_sequencer (
     .clk             (clk),
+    .clk_engine      (clk_engine),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (run_start),
     .pixel_total     (pixel_total),
     .roi_width_m1    (roi_width_m1),
@@ -177,6 +180,7 @@ module mru_union_find #(
     ) u_thread (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .start        (thread_start[i]),
       .start_node   (thread_node),
       .start_child  (thread_child),
@@ -205,7 +209,9 @@ module mru_union_find #(
     .TABLE_SIZE (TABLE_SIZE)
   ) u_union (
     .clk             (clk),
+    .clk_engine      (clk_engine),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (run_start),
     .pixel_total     (pixel_total),
     .threads_idle    (&thread_idle),
@@ -235,6 +241,7 @@ module mru_union_find #(
     ) u_port (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .clear_wait   (uf_start),
       .ext_req      (ext_req[k]),
       .ext_we       (ext_we[k]),
@@ -270,7 +277,7 @@ module mru_union_find #(
   // Busy and done
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       uf_busy <= 1'b0;
     end else if (uf_start) begin
@@ -303,7 +310,7 @@ module mru_union_find #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       max_wait <= '0;
     end else if (uf_start) begin
