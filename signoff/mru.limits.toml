@@ -123,3 +123,11 @@ max    = 42000
 figure = "die_area_um2"
 min    = 3175000
 max    = 3176000
+
+# ----------------------------------------------------------------------------
+# Power, from release 2.0
+# ----------------------------------------------------------------------------
+
+[[goal]]                              # reference workload, typical corner
+figure = "power_mw"
+max    = 26.0
