@@ -7,8 +7,8 @@ module mru_bank_port #(
   parameter int NUM_THREADS = 6
 ) (
   input  logic                         clk,
+  input  logic                         clk_engine,
   input  logic                         rst_n,
-  input  logic                         scan_en,
   input  logic                         clear_wait,
 
   input  logic                         ext_req,
@@ -152,17 +152,10 @@ module mru_bank_port #(
     end
   end
 
-  logic clk_read;
-
-  mru_clock_gate u_gate_read (
-    .clk_in      (clk),
-    .enable      (read_pending),
-    .test_enable (scan_en),
-    .clk_out     (clk_read)
-  );
-
-  always_ff @(posedge clk_read) begin
-    rdata <= macro_rdata;
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_rdata;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -181,21 +174,7 @@ module mru_bank_port #(
   assign seq_waiting   = seq_req & ~seq_gnt;
   assign max_step      = ((union_waiting & (union_wait == max_wait)) | (seq_waiting & (seq_wait == max_wait))) & (max_wait != 16'hffff);
 
-  // A counter that is zero stays zero while its requester is idle, so the
-  // counters only need a clock while a request is up or a count is not zero.
-  logic wait_clock_enable;
-  logic clk_wait;
-
-  assign wait_clock_enable = clear_wait | union_req | seq_req | (union_wait != '0) | (seq_wait != '0) | ~rst_n;
-
-  mru_clock_gate u_gate_wait (
-    .clk_in      (clk),
-    .enable      (wait_clock_enable),
-    .test_enable (scan_en),
-    .clk_out     (clk_wait)
-  );
-
-  always_ff @(posedge clk_wait or negedge rst_n) begin
+  always_ff @(posedge clk_engine or negedge rst_n) begin
     if (!rst_n) begin
       union_wait <= '0;
       seq_wait   <= '0;

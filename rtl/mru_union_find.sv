@@ -240,8 +240,8 @@ module mru_union_find #(
       .NUM_THREADS (NUM_THREADS)
     ) u_port (
       .clk          (clk),
+      .clk_engine   (clk_engine),
       .rst_n        (rst_n),
-      .scan_en      (scan_en),
       .clear_wait   (uf_start),
       .ext_req      (ext_req[k]),
       .ext_we       (ext_we[k]),
