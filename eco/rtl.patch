@@ -3,7 +3,7 @@
 # ============================================================================
 --- a/rtl/mru_bank_port.sv
 +++ b/rtl/mru_bank_port.sv
-@@ -30,6 +30,7 @@
+@@ -31,6 +31,7 @@
    input  logic [NUM_THREADS-1:0]       thread_we,
    input  logic [NUM_THREADS-1:0][11:0] thread_node,
    input  logic [NUM_THREADS-1:0][11:0] thread_wdata,
@@ -11,7 +11,7 @@
    output logic [NUM_THREADS-1:0]       thread_gnt,
  
    output logic [31:0]                  rdata,
-@@ -86,14 +87,38 @@
+@@ -87,14 +88,38 @@
    end
  
    // --------------------------------------------------------------------------
@@ -54,7 +54,15 @@
  
 --- a/rtl/mru_find_thread.sv
 +++ b/rtl/mru_find_thread.sv
-@@ -30,7 +30,8 @@
+@@ -7,6 +7,7 @@
+   parameter int COMPRESS_DEPTH = 3
+ ) (
+   input  logic                 clk,
++  input  logic                 clk_engine,
+   input  logic                 rst_n,
+   input  logic                 scan_en,
+ 
+@@ -31,7 +32,8 @@
    input  logic                 bank_gnt,
    input  logic [7:0][31:0]     node_rdata,
  
@@ -64,7 +72,7 @@
  );
  
    typedef enum logic [2:0] {
-@@ -202,4 +203,38 @@
+@@ -221,4 +223,40 @@
      end
    end
  
@@ -75,13 +83,15 @@
 +  // The count holds the lost cycles after the first one and stops at three.
 +  // Two bits cannot tell no loss from one, so bit 0 of the wait counter,
 +  // which is at most one while the count is zero, marks the first loss.
++  // The count runs on the engine clock, which runs in every cycle that the
++  // thread can lose, since the thread's own clock follows its state.
 +  logic [1:0] loss_count;
 +  logic       lost;
 +
 +  assign lost     = bank_req & ~bank_gnt;
 +  assign starving = (loss_count == 2'd3);
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge clk_engine or negedge rst_n) begin
 +    if (!rst_n) begin
 +      loss_count <= '0;
 +    end else if (!lost) begin
@@ -126,7 +136,7 @@
    end
 --- a/rtl/mru_union_find.sv
 +++ b/rtl/mru_union_find.sv
-@@ -111,6 +111,7 @@
+@@ -112,6 +112,7 @@
    logic [NUM_THREADS-1:0]                thread_gnt;
    logic [7:0][NUM_THREADS-1:0]           bank_thread_gnt;
    logic [NUM_THREADS-1:0][15:0]          thread_wait;
@@ -134,7 +144,15 @@
  
    logic [WINDOW-1:0]                     slot_complete;
    logic [WINDOW-1:0][11:0]               slot_pixel;
-@@ -195,7 +196,8 @@
+@@ -179,6 +180,7 @@
+       .TAG_WIDTH (TAG_WIDTH)
+     ) u_thread (
+       .clk          (clk),
++      .clk_engine   (clk_engine),
+       .rst_n        (rst_n),
+       .scan_en      (scan_en),
+       .start        (thread_start[i]),
+@@ -199,7 +201,8 @@
        .bank_wdata   (thread_wdata[i]),
        .bank_gnt     (thread_gnt[i]),
        .node_rdata   (node_rdata),
@@ -144,11 +162,12 @@
      );
    end
  
-@@ -233,29 +235,30 @@
+@@ -239,30 +242,31 @@
        .BANK        (k),
        .NUM_THREADS (NUM_THREADS)
      ) u_port (
 -      .clk          (clk),
+-      .clk_engine   (clk_engine),
 -      .rst_n        (rst_n),
 -      .clear_wait   (uf_start),
 -      .ext_req      (ext_req[k]),
@@ -172,6 +191,7 @@
 -      .rdata        (node_rdata[k]),
 -      .max_wait     (bank_max_wait[k])
 +      .clk             (clk),
++      .clk_engine      (clk_engine),
 +      .rst_n           (rst_n),
 +      .clear_wait      (uf_start),
 +      .ext_req         (ext_req[k]),
