@@ -34,8 +34,10 @@ layout_script = $(LAYPNR) -exit $(1)
 # clock gates came out up to 180 ps late once routed. Balanced without regard
 # to timing and bounded at 70 ps, the routed tree met the 150 ps skew target
 # within the 1.7 ns insertion target. With timing in view, a bound of 50 ps
-# met the skew target but took insertion delay to 1.86 ns.
-export LAYOUT_CTS_OPTIONS = -max_skew 0.07 -no_timing
+# met the skew target but took insertion delay to 1.86 ns. With the engine's
+# clock gates, the rule of double width and spacing on every level above the
+# leaves took the routed skew from 190 to 165 ps.
+export LAYOUT_CTS_OPTIONS = -max_skew 0.07 -no_timing -apply_ndr full
 
 # Hook sourced by the flow ahead of the tree and of global routing, so that
 # the layout tool estimates wires from the kit's extraction rules.
