@@ -11,5 +11,9 @@ set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.00
 set_global_routing_layer_adjustment Metal5 0.00
 
+# Clock nets keep off Metal2, where the crowded rows of the thread and bank
+# port areas made their routed wires longer than the tree builder planned.
+set_routing_layers -clock Metal3-Metal5
+
 # Wire estimates of the repairs
 source $::env(ESTIMATE_TCL)

@@ -102,7 +102,32 @@ proc ungated_leaves {} {
 # clocks most of its capture registers and driven from the same net, so that
 # both leaves see the same stage delay. A leaf of its own keeps the register
 # leaves at their planned sink count.
-set sram_reach [expr {round(300.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+proc input_net {inst} {
+  return [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+}
+
+proc first_sink {inst} {
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  return [lindex [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }] 0]
+}
+
+# First clock gate above a clock net, or empty.
+proc gate_above {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *gcp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [input_net $inst]
+  }
+  return ""
+}
+
+set sram_reach [expr {round(500.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set hung 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -114,67 +139,84 @@ foreach macro [$block getInsts] {
   }
   if {![llength $pins]} continue
 
+  set registers [capture_registers $macro]
   set leaves {}
-  foreach register [capture_registers $macro] {
-    set net [[$register findITerm CLK] getNet]
-    set driver [$net getFirstOutput]
+  foreach register $registers {
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
     if {$driver ne "NULL"} {
       dict incr leaves [[$driver getInst] getName]
     }
   }
-  set chosen ""
+  set source ""
+  set master ""
+  set beside ""
   foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
     set leaf [$block findInst $name]
-    set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-    if {[$input getNet] ne "NULL" && [sink_count [$input getNet]] < 8 && [ungated [$input getNet]]} {
-      set chosen $leaf
+    set net [input_net $leaf]
+    if {$net ne "NULL" && [sink_count $net] < 8 && [ungated $net]} {
+      lassign [list $net [$leaf getMaster] $name] source master beside
       break
     }
   }
 
   # Capture registers behind clock gates leave an ungated leaf near the pin
-  # whose registers are clocked closest to them.
-  if {$chosen eq ""} {
-    set times [lmap register [capture_registers $macro] { clock_arrival [$register findITerm CLK] }]
+  # whose registers are clocked closest to them. The copy stands at the pin,
+  # so the wire to it adds about 0.25 ps a micron to the leaf's arrival.
+  if {$source eq ""} {
+    set times [lmap register $registers { clock_arrival [$register findITerm CLK] }]
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set box [[lindex $pins 0] getBBox]
     set best ""
     foreach leaf [ungated_leaves] {
-      set input [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-      if {[sink_count [$input getNet]] >= 8} continue
+      set net [input_net $leaf]
+      if {[sink_count $net] >= 8} continue
       lassign [$leaf getLocation] x y
-      if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $sram_reach} continue
-      set output [lindex [lmap iterm [$leaf getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-      set sink [lindex [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }] 0]
-      set gap [expr {abs([clock_arrival $sink] - $target)}]
+      set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      if {$distance > $sram_reach} continue
+      set wire [expr {0.00025 * $distance / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      set gap [expr {abs([clock_arrival [first_sink $leaf]] + $wire - $target)}]
       if {$best eq "" || $gap < $best} {
         set best $gap
-        set chosen $leaf
+        lassign [list $net [$leaf getMaster] [$leaf getName]] source master beside
       }
     }
   }
-  if {$chosen eq ""} {
+
+  # Failing that, the SRAM goes beside the clock gate above most of its
+  # capture registers, on a buffer hung on the net that clocks the gate.
+  if {$source eq ""} {
+    set gates {}
+    foreach register $registers {
+      set gate [gate_above [[$register findITerm CLK] getNet]]
+      if {$gate ne ""} {
+        dict incr gates [$gate getName]
+      }
+    }
+    foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $gates] {
+      set net [[[$block findInst $name] findITerm CLK] getNet]
+      if {[sink_count $net] < 8 && [ungated $net]} {
+        lassign [list $net [$db findMaster sg13g2_buf_4] $name] source master beside
+        break
+      }
+    }
+  }
+
+  if {$source eq ""} {
     error "post_cts: no leaf with room for the clock of [$macro getName]"
   }
 
-  set buffer [odb::dbInst_create $block [$chosen getMaster] "sram_clock_buffer_$hung"]
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$hung"]
   set net [odb::dbNet_create $block "sram_clock_$hung"]
   $net setSigType CLOCK
-  foreach iterm [$chosen getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal]} {
-      [$buffer findITerm $pin] connect [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      [$buffer findITerm $pin] connect $net
-    }
-  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
   set box [[lindex $pins 0] getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
-  puts "post_cts: [$macro getName] clocked by [$buffer getName] beside [$chosen getName]"
+  puts "post_cts: [$macro getName] clocked by [$buffer getName] beside $beside"
   incr hung
 }
 
