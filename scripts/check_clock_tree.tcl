@@ -117,6 +117,24 @@ proc gated {net} {
   return 0
 }
 
+# Clock gates between a net and its clock port, nearest first.
+proc gates_above {net} {
+  set gates {}
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match *gcp* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [input_net $inst]
+    }
+  }
+  return $gates
+}
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -234,6 +252,9 @@ puts "leaf fanout: largest $largest, largest in the thread and bank-port area $l
 # Free leaf slots beside the bank-port arbiters
 # ----------------------------------------------------------------------------
 
+# Revision B's loss counts run on the engine clock, so only leaves behind the
+# engine's phase gate alone count.
+set engine_gate u_gate_engine.u_cell
 set needed [expr {2 * $thread_count}]
 set ports {}
 foreach inst [$block getInsts] {
@@ -253,7 +274,7 @@ foreach bank [lsort -integer [dict keys $ports]] {
   set free 0
   dict for {name net} $leaves {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [clock_root $net] ne "clk_px" || [gated $net]} continue
+    if {$driver eq "NULL" || [clock_root $net] ne "clk_px" || [gates_above $net] ne [list $engine_gate]} continue
     lassign [centre [$driver getInst]] leaf_x leaf_y
     if {hypot($leaf_x - $x, $leaf_y - $y) > $slot_reach * $dbu} continue
     set sinks [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]]
@@ -261,10 +282,10 @@ foreach bank [lsort -integer [dict keys $ports]] {
   }
   lappend counts "$bank:$free"
   if {$free < $needed} {
-    fault "bank port $bank has $free free leaf slots within $slot_reach um of its arbiter, $needed needed"
+    fault "bank port $bank has $free free engine-clock leaf slots within $slot_reach um of its arbiter, $needed needed"
   }
 }
-puts "slots: free leaf slots within $slot_reach um of each bank-port arbiter ($needed needed): [join $counts { }]"
+puts "slots: free engine-clock leaf slots within $slot_reach um of each bank-port arbiter ($needed needed): [join $counts { }]"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins against their capture registers
