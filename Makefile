@@ -16,6 +16,7 @@ include views.mk
 include scripts/checks.mk
 include eco.mk
 include scripts/eco_checks.mk
+include scripts/gating.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and test images

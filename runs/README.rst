@@ -10,45 +10,47 @@ written by the sign-off command. Area is the standard-cell area reported by
 the run. A dash marks a figure that the stage does not produce. Each run has a
 short record beside this file.
 
-=========  ========  ===============  ========  ========  ========  ========  =====  ===========  =======================
-Run        Commit    Stage reached    WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)   Record
-=========  ========  ===============  ========  ========  ========  ========  =====  ===========  =======================
-synth-0    587ff27   synthesis        --        --        --        --        --     --           ``synth-0.rst``
-bench-1    587ff27   RTL bench        --        --        --        --        --     --           ``bench-1.rst``
-place-1    8bf0e75   placement        +1.42     0.00      +0.39     28 (est)  --     480,000      ``place-1.rst``
-mutants-1  479bb2b   RTL bench        --        --        --        --        --     --           ``mutants-1.rst``
-route-1    e3192af   sign-off         +1.357    0.00      +0.023    0         0      612,696      ``route-1.rst``
-route-2    d2a6a28   sign-off         +1.327    0.00      +0.054    0         0      613,674      ``route-2.rst``
-bench-2    a926219   RTL bench        --        --        --        --        --     --           ``bench-2.rst``
-views-1    f2680c2   hand-off view s  +1.343    0.00      +0.074    --        --     --           ``views-1.rst``
-mutants-2  a0a172b   RTL bench        --        --        --        --        --     --           ``mutants-2.rst``
-guard-1    d5016d9   rev. B bench     --        --        --        --        --     --           ``guard-1.rst``
-skew-1     927c993   detailed rout e  met       0.00      --        0         --     --           ``skew-1.rst``
-skew-2     7ba9a88   detailed rout e  met       0.00      --        0         --     --           ``skew-2.rst``
-skew-3     7ba9a88   detailed rout e  met       0.00      --        0         --     --           ``skew-3.rst``
-route-3    ec49df6   sign-off         +1.306    0.00      +0.044    0         0      609,515      ``route-3.rst``
-bench-3    e6465b3   RTL bench        --        --        --        --        --     --           ``bench-3.rst``
-ecochk-1   1c867e9   ECO checks       --        --        --        --        --     --           ``ecochk-1.rst``
-release-1  37d8815   sign-off         +1.306    0.00      +0.044    0         0      609,515      ``release-1.rst``
-release-1  5fca4b4   ECO stage        --        --        --        --        --     --           ``release-1.rst``
-eco-1      388efb5   rev. B ECO       -0.812    -5.371    +0.054    --        --     618,064      ``eco-1.rst``
-views-2    ebd8100   rev. B views     -0.073    -0.073    +0.075    --        --     --           ``views-2.rst``
-size-1     c8f8ede   rev. B ECO       +0.300    0.00      +0.053    --        --     --           ``size-1.rst``
-eco-2      6578880   rev. B ECO       --        --        --        --        --     --           ``eco-2.rst``
-release-2  5d89f2f   sign-off         +1.306    0.00      +0.044    0         0      609,515      ``release-2.rst``
-release-2  5192d83   sign-off, B      +0.368    0.00      +0.044    0         0      612,868      ``release-2.rst``
-tests-1    03d2c1b   RTL bench        --        --        --        --        --     --           ``tests-1.rst``
-count-1    692aaa5   ECO count        --        --        --        --        --     --           ``count-1.rst``
-eco-3      f56292a   rev. B ECO       +0.218    0.00      +0.043    --        --     611,685      ``eco-3.rst``
-release-3  f56292a   sign-off         +1.306    0.00      +0.044    0         0      609,515      ``release-3.rst``
-release-3  f56292a   sign-off, B      +0.218    0.00      +0.043    0         0      611,685      ``release-3.rst``
-eco-4      a036b69   rev. B ECO       +0.232    0.00      +0.044    --        --     611,545      ``eco-4.rst``
-release-4  2bec69c   sign-off         +1.306    0.00      +0.044    0         0      609,515      ``release-4.rst``
-release-4  2bec69c   sign-off, B      +0.232    0.00      +0.044    0         0      611,545      ``release-4.rst``
-eco-5      08f7ac2   rev. B spares    +0.165    0.00      +0.076    --        --     625,455      ``eco-5.rst``
-spares-1   08f7ac2   sign-off         +1.281    0.00      +0.076    0         0      625,455      ``spares-1.rst``
-spares-1   08f7ac2   sign-off, B      +0.165    0.00      +0.076    0         0      625,455      ``spares-1.rst``
-release-5  ecd8eda   sign-off         +1.281    0.00      +0.076    0         0      625,455      ``release-5.rst``
-release-5  ecd8eda   sign-off, B      +0.165    0.00      +0.076    0         0      625,455      ``release-5.rst``
-power-1    59eee71   power breakdown  --        --        --        --        --     --           ``power-1.rst``
-=========  ========  ===============  ========  ========  ========  ========  =====  ===========  =======================
+==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
+Run             Commit   Stage reached    WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
+==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
+synth-0         587ff27  synthesis        --        --        --      --        --   --          ``synth-0.rst``
+bench-1         587ff27  RTL bench        --        --        --      --        --   --          ``bench-1.rst``
+place-1         8bf0e75  placement        +1.42     0.00      +0.39   28 (est)  --   480,000     ``place-1.rst``
+mutants-1       479bb2b  RTL bench        --        --        --      --        --   --          ``mutants-1.rst``
+route-1         e3192af  sign-off         +1.357    0.00      +0.023  0         0    612,696     ``route-1.rst``
+route-2         d2a6a28  sign-off         +1.327    0.00      +0.054  0         0    613,674     ``route-2.rst``
+bench-2         a926219  RTL bench        --        --        --      --        --   --          ``bench-2.rst``
+views-1         f2680c2  hand-off views   +1.343    0.00      +0.074  --        --   --          ``views-1.rst``
+mutants-2       a0a172b  RTL bench        --        --        --      --        --   --          ``mutants-2.rst``
+guard-1         d5016d9  rev. B bench     --        --        --      --        --   --          ``guard-1.rst``
+skew-1          927c993  detailed route   met       0.00      --      0         --   --          ``skew-1.rst``
+skew-2          7ba9a88  detailed route   met       0.00      --      0         --   --          ``skew-2.rst``
+skew-3          7ba9a88  detailed route   met       0.00      --      0         --   --          ``skew-3.rst``
+route-3         ec49df6  sign-off         +1.306    0.00      +0.044  0         0    609,515     ``route-3.rst``
+bench-3         e6465b3  RTL bench        --        --        --      --        --   --          ``bench-3.rst``
+ecochk-1        1c867e9  ECO checks       --        --        --      --        --   --          ``ecochk-1.rst``
+release-1       37d8815  sign-off         +1.306    0.00      +0.044  0         0    609,515     ``release-1.rst``
+release-1       5fca4b4  ECO stage        --        --        --      --        --   --          ``release-1.rst``
+eco-1           388efb5  rev. B ECO       -0.812    -5.371    +0.054  --        --   618,064     ``eco-1.rst``
+views-2         ebd8100  rev. B views     -0.073    -0.073    +0.075  --        --   --          ``views-2.rst``
+size-1          c8f8ede  rev. B ECO       +0.300    0.00      +0.053  --        --   --          ``size-1.rst``
+eco-2           6578880  rev. B ECO       --        --        --      --        --   --          ``eco-2.rst``
+release-2       5d89f2f  sign-off         +1.306    0.00      +0.044  0         0    609,515     ``release-2.rst``
+release-2       5192d83  sign-off, B      +0.368    0.00      +0.044  0         0    612,868     ``release-2.rst``
+tests-1         03d2c1b  RTL bench        --        --        --      --        --   --          ``tests-1.rst``
+count-1         692aaa5  ECO count        --        --        --      --        --   --          ``count-1.rst``
+eco-3           f56292a  rev. B ECO       +0.218    0.00      +0.043  --        --   611,685     ``eco-3.rst``
+release-3       f56292a  sign-off         +1.306    0.00      +0.044  0         0    609,515     ``release-3.rst``
+release-3       f56292a  sign-off, B      +0.218    0.00      +0.043  0         0    611,685     ``release-3.rst``
+eco-4           a036b69  rev. B ECO       +0.232    0.00      +0.044  --        --   611,545     ``eco-4.rst``
+release-4       2bec69c  sign-off         +1.306    0.00      +0.044  0         0    609,515     ``release-4.rst``
+release-4       2bec69c  sign-off, B      +0.232    0.00      +0.044  0         0    611,545     ``release-4.rst``
+eco-5           08f7ac2  rev. B spares    +0.165    0.00      +0.076  --        --   625,455     ``eco-5.rst``
+spares-1        08f7ac2  sign-off         +1.281    0.00      +0.076  0         0    625,455     ``spares-1.rst``
+spares-1        08f7ac2  sign-off, B      +0.165    0.00      +0.076  0         0    625,455     ``spares-1.rst``
+release-5       ecd8eda  sign-off         +1.281    0.00      +0.076  0         0    625,455     ``release-5.rst``
+release-5       ecd8eda  sign-off, B      +0.165    0.00      +0.076  0         0    625,455     ``release-5.rst``
+gating-tests-1  4934f3b  RTL bench        --        --        --      --        --   --          ``gating-tests-1.rst``
+gating-tests-1  cf22c1e  RTL bench        --        --        --      --        --   --          ``gating-tests-1.rst``
+power-1         59eee71  power breakdown  --        --        --      --        --   --          ``power-1.rst``
+==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
