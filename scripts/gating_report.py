@@ -78,44 +78,44 @@ def trace_names(folder):
     return sorted(name for name in os.listdir(folder) if name.endswith(".trace"))
 
 
-def compare(out, tests):
-    rule = "=============  =========  =========  ======  ======  ==========  ======="
+def compare(first_root, second_root, labels, tests):
+    rule = "=============  ==========  ==========  ======  ======  ==========  ======="
     differences = []
     print(rule)
-    print("Run            Gate cell  Model      Images  Traces  Cycles      Result")
+    print(f"Run            {labels[0]:<10}  {labels[1]:<10}  Images  Traces  Cycles      Result")
     print(rule)
     for test in tests:
-        cell_dir = os.path.join(out, "real", test)
-        model_dir = os.path.join(out, "open", test)
-        cell_bench = bench_result(os.path.join(cell_dir, "bench.log"))
-        model_bench = bench_result(os.path.join(model_dir, "bench.log"))
-        names = trace_names(cell_dir)
+        first_dir = os.path.join(first_root, test)
+        second_dir = os.path.join(second_root, test)
+        first_bench = bench_result(os.path.join(first_dir, "bench.log"))
+        second_bench = bench_result(os.path.join(second_dir, "bench.log"))
+        names = trace_names(first_dir)
 
         first = None
         cycles = "-"
         result = "equal"
-        if not names or names != trace_names(model_dir):
+        if not names or names != trace_names(second_dir):
             result = "FAIL"
             differences.append(f"{test}: trace files missing or not the same in both runs")
         else:
             for name in names:
-                difference = first_difference(read_trace(os.path.join(cell_dir, name)),
-                                              read_trace(os.path.join(model_dir, name)))
+                difference = first_difference(read_trace(os.path.join(first_dir, name)),
+                                              read_trace(os.path.join(second_dir, name)))
                 if difference and (first is None or difference[0] < first[0]):
                     first = (difference[0], name[:-len(".trace")]) + difference[1:]
-            cycles = str(fields(read_trace(os.path.join(cell_dir, names[0]))[-1])[0])
+            cycles = str(fields(read_trace(os.path.join(first_dir, names[0]))[-1])[0])
         if first:
-            cycle, instance, name, cell_value, model_value = first
+            cycle, instance, name, first_value, second_value = first
             result = "FAIL"
-            differences.append(f"{test}: first difference at clk_px edge {cycle}, image {job_at(cell_dir, cycle)}: "
-                               f"{instance} {name} cell={cell_value} model={model_value}")
-        if cell_bench != "pass" or model_bench != "pass":
+            differences.append(f"{test}: first difference at clk_px edge {cycle}, image {job_at(first_dir, cycle)}: "
+                               f"{instance} {name} {labels[0]}={first_value} {labels[1]}={second_value}")
+        if first_bench != "pass" or second_bench != "pass":
             result = "FAIL"
-            differences.append(f"{test}: bench {cell_bench} with the gate cell, {model_bench} with the model")
+            differences.append(f"{test}: bench {first_bench} with {labels[0]}, {second_bench} with {labels[1]}")
 
-        jobs = os.path.join(cell_dir, "bench.jobs")
+        jobs = os.path.join(first_dir, "bench.jobs")
         jobs = str(len(read_trace(jobs))) if os.path.exists(jobs) else "-"
-        print(f"{test:<13}  {cell_bench:<9}  {model_bench:<9}  {jobs:<6}  {len(names):<6}  {cycles:<10}  {result}")
+        print(f"{test:<13}  {first_bench:<10}  {second_bench:<10}  {jobs:<6}  {len(names):<6}  {cycles:<10}  {result}")
     print(rule)
     print()
     for line in differences:
@@ -150,13 +150,15 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     compare_command = commands.add_parser("compare")
-    compare_command.add_argument("out")
+    compare_command.add_argument("--labels", nargs=2, default=["first", "second"])
+    compare_command.add_argument("first")
+    compare_command.add_argument("second")
     compare_command.add_argument("tests", nargs="+")
     duty_command = commands.add_parser("duty")
     duty_command.add_argument("log")
     options = parser.parse_args()
     if options.command == "compare":
-        return compare(options.out, options.tests)
+        return compare(options.first, options.second, options.labels, options.tests)
     return duty(options.log)
 
 
