@@ -249,43 +249,50 @@ puts "leaf sinks: [join [lmap count [lsort -integer [dict keys $histogram]] { fo
 puts "leaf fanout: largest $largest, largest in the thread and bank-port area $largest_ported"
 
 # ----------------------------------------------------------------------------
-# Free leaf slots beside the bank-port arbiters
+# Free leaf slots in the guard area
 # ----------------------------------------------------------------------------
 
-# Revision B's loss counts run on the engine clock, so only leaves behind the
-# engine's phase gate alone count.
+# Revision B's loss counts are spare flops in the guard area, the box of the
+# find threads' registers (10th to 90th percentile) widened by 150 um. They
+# run on the engine clock, so only leaves behind the engine's phase gate
+# alone count.
 set engine_gate u_gate_engine.u_cell
 set needed [expr {2 * $thread_count}]
-set ports {}
+set xs {}
+set ys {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
-  if {![regexp {^u_union_find\.g_bank\\\[(\d+)\\\]\.u_port\.} [$inst getName] -> bank]} continue
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  if {![regexp {^u_union_find\.g_thread\\\[\d+\\\]\.} [$inst getName]]} continue
   lassign [centre $inst] x y
-  dict lappend ports $bank [list $x $y]
+  lappend xs $x
+  lappend ys $y
 }
-if {[dict size $ports] != 8} {
-  fault "[dict size $ports] bank ports found, 8 expected"
-}
-set counts {}
-foreach bank [lsort -integer [dict keys $ports]] {
-  set points [dict get $ports $bank]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+if {![llength $xs]} {
+  fault "no find-thread register found"
+} else {
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set low  [expr {int(0.1 * ([llength $xs] - 1))}]
+  set high [expr {int(0.9 * ([llength $xs] - 1))}]
+  set widen [expr {150.0 * $dbu}]
+  set box [list [expr {[lindex $xs $low] - $widen}] [expr {[lindex $ys $low] - $widen}] \
+                [expr {[lindex $xs $high] + $widen}] [expr {[lindex $ys $high] + $widen}]]
   set free 0
   dict for {name net} $leaves {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [clock_root $net] ne "clk_px" || [gates_above $net] ne [list $engine_gate]} continue
     lassign [centre [$driver getInst]] leaf_x leaf_y
-    if {hypot($leaf_x - $x, $leaf_y - $y) > $slot_reach * $dbu} continue
+    lassign $box x1 y1 x2 y2
+    if {$leaf_x < $x1 || $leaf_x > $x2 || $leaf_y < $y1 || $leaf_y > $y2} continue
     set sinks [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]]
     incr free [expr {max(0, $max_leaf - $sinks)}]
   }
-  lappend counts "$bank:$free"
+  puts [format "slots: %d free engine-clock leaf slots in the guard area (%.0f, %.0f) to (%.0f, %.0f) um, %d needed" \
+    $free {*}[lmap value $box { expr {$value / $dbu} }] $needed]
   if {$free < $needed} {
-    fault "bank port $bank has $free free engine-clock leaf slots within $slot_reach um of its arbiter, $needed needed"
+    fault "the guard area has $free free engine-clock leaf slots, $needed needed"
   }
 }
-puts "slots: free engine-clock leaf slots within $slot_reach um of each bank-port arbiter ($needed needed): [join $counts { }]"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins against their capture registers
