@@ -365,7 +365,7 @@ module mru_union #(
     logic clk_entry;
 
     assign entry_new    = commit & (table_next == TABLE_BITS'(e));
-    assign entry_relink = commit & ((table_group[e] & group_next) != '0);
+    assign entry_relink = commit & table_valid[e] & ((table_group[e] & group_next) != '0);
 
     mru_clock_gate u_gate (
       .clk_in      (clk),
