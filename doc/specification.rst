@@ -672,6 +672,96 @@ When both resets are asserted together, each domain behaves as above and the
 block returns to its power-up state, with the histogram cleared before the
 first job.
 
+6.5  Clock gating
+-----------------
+
+Almost all register power is clock-pin power. On the reference workload an
+ungated scan flop takes 3.5 to 4.3 uW whatever its data does, and a flop
+behind a phase gate takes 0.6 to 0.8 uW. In release 1.2 the union-find engine
+was ungated and gave 13.3 of the 33.5 mW, with 6.4 mW more in the free clock
+tree that served it (run power-1). The engine therefore has a phase gate, and
+its register groups that load seldom within the phase have gates of their
+own.
+
+Every gate is the wrapper of ``sg13g2_slgcp_1`` with ``scan_en`` as test
+enable, takes ``clk_px`` from the free tree and is never nested behind another
+gate. A gated register loads only in a cycle in which its gate is enabled. No
+enable depends on a bank grant, so hop cycle 1 ends in no gate. The clock
+gating setup and hold checks of every gate are timed like any other path.
+
+The phase gates and the thread gates are enabled during reset, so that
+their registers with a reset are cleared even when no reset edge arrives.
+The other group gates clock only registers without a reset. The phase gates
+are also enabled in every cycle of their phase and in the two cycles after
+it. The phase starts in the cycle in which its start
+pulse is high, and the two further cycles let a unit drop its done pulse and
+its requests back to zero. The engine's phase runs from the cycle in which
+``uf_start`` is high to the cycle in which ``uf_done`` is high, so the edge
+that clears the done pulse and the edges that return the sequencer, the union
+unit and the threads to idle are all clocked. The engine's two further
+cycles are margin, because its units are idle when the done pulse rises.
+
+The reset term of an enable changes with the asynchronous reset, so a gate
+can pass a short pulse when the reset is asserted. Registers with a reset
+are held by it, and every register without one is written again before it
+is read in the next job, so the pulse is not timed.
+
+The table below lists the phase gates.
+
+==================  ==================================  ==========================
+Gate                Enabled                             Registers
+==================  ==================================  ==========================
+``u_gate_loader``   Load phase and two cycles           Loader
+``u_gate_sorter``   Prefix, scatter, histogram clear    Sorter
+                    and two cycles
+``u_gate_engine``   Union-find phase and two cycles     Engine registers not in
+                                                        the table below
+``u_gate_resolve``  Resolve phase and two cycles        Resolve
+``u_gate_output``   Output phase and two cycles         Output
+==================  ==================================  ==========================
+
+On the engine clock stay the engine's pixel count, busy flag and longest
+wait, the sequencer's fetch, admission and read pipeline, its candidate
+states and slot pixels, the union unit's control, pair stage and link list,
+and the bank ports' wait counters. The bank ports' read-data registers and
+read flags stay on the free clock, because the loader, sorter, resolve and
+output units read the node banks through them in every phase.
+
+The group gates below take the engine's registers that load on a condition of
+their own. Each condition is the OR of the load conditions of the gate's
+registers, built from registers and from the union unit's commit decision.
+
+========================  ==================================  =========  ========
+Gate                      Enabled when                        Registers  Enabled
+========================  ==================================  =========  ========
+Find thread i (4)         Start, thread busy or result held   136 each   5 to 18%
+Sequencer slot s (4)      Slot evaluated, or a find of the    184 each   3.8%
+                          slot accepted
+Union table entry e (5)   Commit that writes the entry or     89 each    3.1%
+                          relinks its group
+Union work registers      Next slot loaded                    181        12.3%
+Union write list          Commit                              92         12.3%
+========================  ==================================  =========  ========
+
+The last column gives the share of ``clk_px`` edges in which the gate is
+enabled on the reference workload (run gating-tests-1). The engine's phase
+gate is enabled in 48% of them. An idle thread without a result loads nothing
+and its wait count is already zero, so its clock stops. A thread's wait
+counter and a bank port's wait counters load on a lost grant, so they keep
+the clock of their thread and of the engine.
+
+Revision B's loss counts run on the engine clock. A thread loses only while
+it requests a bank, which is within the phase, and a loss count must count
+every lost cycle. The thread's own clock runs in those cycles too, since a
+requesting thread is busy, but its enable is a load condition of the
+thread's registers and may be narrowed by a later change without regard to
+the loss count, so the count is kept off it.
+
+Each gate is placed at the mean place of its registers before the tree is
+built (``flow/gate_places.tcl``), since the placer leaves a gate beside its
+enable logic, often at one edge of its registers. The pass-through gates stay
+at the root of their trunks (section 7.4).
+
 7  Floorplan
 ============
 
@@ -887,9 +977,12 @@ with its figure in the run record.
 9.1  clk_px tree
 ----------------
 
-``clk_px`` enters on the west edge near mid-height and has one tree. The SRAM
-clock pins are leaves of the register tree, balanced with their bank-port
-registers within 100 ps. The tree is sized as follows:
+``clk_px`` enters on the west edge near mid-height and has one tree, with the
+clock gates of section 6.5 among its sinks. The SRAM clock pins are leaves of
+the register tree, balanced with their capture registers within 100 ps. An
+SRAM whose capture registers are all gated (the sort and histogram memories)
+takes a copy of the ungated leaf nearest in arrival, counting about 0.25 ps
+a micron for the wire to its pin. The tree is sized as follows:
 
 * The plan counted about 2,800 sinks. The scan netlist has 5,165 registers
   on clk_px and 11 SRAM clock pins (run route-2), which need five buffer
@@ -904,6 +997,12 @@ rules. Without them it priced the long trunks about 60 ps slower than routed
 and the short branches of the crowded centre band faster, and the routed
 skew was 176 ps (run skew-1). With them it is 125 ps by the sign-off
 command's figure and the insertion 1.46 to 1.57 ns (run route-3).
+
+Every clock level above the leaves has double width and spacing, and clock
+nets are routed on Metal3 to Metal5, off the crowded Metal2 of the thread
+and bank-port areas. With the engine's gates the routed register skew is
+169 ps and the insertion 1.44 to 1.61 ns (run gating-1), so the skew target
+is missed by 19 ps.
 
 Leaves carry at most 8 sinks, the Liberty fanout limit, and at most 6 in the
 thread and bank-port areas. Every leaf there keeps two free slots under the
@@ -970,8 +1069,9 @@ reserves:
 
 * Hop cycle 1 keeps at least 1.5 ns of setup slack at the slow corner.
 * The bank-port areas stay below 60% placement density.
-* At least 2 x ``NUM_THREADS`` free clock-leaf slots lie within 100 um of the
-  bank-port arbiters, for the two-bit loss count of each thread.
+* At least 2 x ``NUM_THREADS`` free slots on leaves behind the engine's phase
+  gate alone lie in the guard area (section 7.6), for the two-bit loss count
+  of each thread.
 * MAX_WAIT and the contention run exist from the first RTL, so the base
   revision's longest wait is measured before the change.
 
@@ -1067,9 +1167,10 @@ of a flop whose leaf it can join. Its clock then joins that leaf, which
 keeps at most 7 sinks and whose buffer lies within 100 um. The new scan link
 then has no clock skew, since the ECO cannot add a delay cell, and a link
 ahead of a flop on another leaf missed hold by 16 to 39 ps (run eco-5).
-Where no such place is in reach, the flop joins the nearest free-running
-register leaf within 100 um that keeps at most 7 sinks, or 8. SRAM leaves
-and gated leaves are never used. The points list gives every spare used
+Where no such place is in reach, the flop joins the nearest leaf within
+100 um that keeps at most 7 sinks, or 8. Only leaves behind the engine's
+phase gate alone are used, since revision B's RTL clocks the loss counts on
+the engine clock (section 6.5), and the stage stops where none is in reach. The points list gives every spare used
 with its new purpose.
 
 Only nets whose pins changed are routed again, on Metal2 to Metal5, and a
