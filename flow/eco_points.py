@@ -160,9 +160,9 @@ def requests(design, bank):
 # Points in the routed base
 # ----------------------------------------------------------------------------
 
-def chain_point(base, candidates):
-    """Of the nets that carry one request, the one that the others derive
-    from through buffers and inverters; the priority chain reads it."""
+def chain_roots(base, candidates):
+    """Of the nets that carry one function, those that the others derive
+    from through buffers and inverters."""
     names = {net for net, polarity in candidates}
     roots = []
     for net, polarity in candidates:
@@ -172,7 +172,146 @@ def chain_point(base, candidates):
             if master.startswith(('sg13g2_buf', 'sg13g2_inv')) and connections.get('A') in names:
                 continue
         roots.append((net, polarity))
-    return sorted(roots)[0] if roots else None
+    return sorted(roots)
+
+
+def chain_point(base, candidates):
+    """Of the nets that carry one request, the root; the priority chain
+    reads it."""
+    roots = chain_roots(base, candidates)
+    return roots[0] if roots else None
+
+
+def side_entries(plain, plain_units, base, units, contended, contended_units, points):
+    """Pins where synthesis fed a request into a bank's grants beside its
+    point, from the request's own inputs (a bank select, a thread request, a
+    sequencer register), so that masking the point alone leaves them as they
+    were. The grants are traced back to the nets that the point's inputs
+    alone make, and the pins that read those nets are listed with the
+    polarity in which each net carries the request."""
+    netlist = plain.netlist
+    cells = plain.cells
+    found = {}
+
+    def inputs_of(net):
+        driver = netlist.driver.get(net)
+        if not driver:
+            return None
+        master, connections = netlist.cells[driver[0]]
+        cell = cells[master]
+        if cell.sequential or not cell.inputs:
+            return None
+        return driver[0], [(pin, connections[pin]) for pin in cell.inputs if pin in connections]
+
+    def upstream(net):
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            gate = inputs_of(current)
+            for pin, other in (gate[1] if gate else []):
+                if other not in seen:
+                    seen.add(other)
+                    stack.append(other)
+        return seen
+
+    for bank in range(BANKS):
+        path = port_path(bank)
+        roots = []
+        for pin in ['union_gnt', 'seq_gnt'] + ['thread_gnt[%d]' % thread for thread in range(THREADS)]:
+            for design, reference in ((contended, contended_units), (base, units)):
+                grants = chain_roots(design, design.matches(reference.port(path, pin)))
+                if len(grants) <= 2:
+                    roots.extend(net for net, polarity in grants)
+        functions = {'seq': plain_units.port(path, 'seq_req')}
+        for thread in range(THREADS - 1):
+            functions['t%d' % thread] = (plain_units.port(path, 'thread_req[%d]' % thread)
+                                         & bank_select(plain_units, thread, bank))
+        for requester, function in sorted(functions.items()):
+            point = points.get((bank, requester))
+            if not point:
+                continue
+            merged = set()
+            if point[0] == 'net':
+                sources = upstream(point[1])
+                stops = {point[1]}
+            else:
+                # A merged request has no point: its request and select nets
+                # are the sources, and the gates already masked are left out.
+                sources = set()
+                for net, polarity in points[('form', bank, int(requester[1:]))]:
+                    sources |= upstream(net) | {net}
+                stops = set()
+                merged = {instance for instance, pin, net, polarity in point[1]}
+
+            # Point and its buffered or inverted copies
+            stack = list(stops)
+            while stack:
+                for instance, pin in netlist.loads.get(stack.pop(), []):
+                    master, connections = netlist.cells[instance]
+                    if master.startswith(('sg13g2_buf', 'sg13g2_inv')):
+                        for out in cells[master].outputs:
+                            if connections.get(out) and connections[out] not in stops:
+                                stops.add(connections[out])
+                                stack.append(connections[out])
+
+            # Nets that the point's inputs alone make
+            derived = {}
+
+            def alone(net):
+                stack = [net]
+                while stack:
+                    current = stack[-1]
+                    if current in derived:
+                        stack.pop()
+                        continue
+                    if current in sources:
+                        derived[current] = True
+                        stack.pop()
+                        continue
+                    gate = inputs_of(current)
+                    if gate is None or current in stops:
+                        derived[current] = False
+                        stack.pop()
+                        continue
+                    pending = [other for pin, other in gate[1] if other not in derived]
+                    if pending:
+                        stack.extend(pending)
+                        continue
+                    derived[current] = all(derived[other] for pin, other in gate[1])
+                    stack.pop()
+                return derived[net]
+
+            entries = []
+            seen = set()
+            stack = [net for net in roots if net not in stops and not alone(net)]
+            while stack:
+                current = stack.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                gate = inputs_of(current)
+                if gate and gate[0] in merged:
+                    continue
+                for pin, other in (gate[1] if gate else []):
+                    if other in stops:
+                        continue
+                    if alone(other):
+                        entries.append((gate[0], pin, other))
+                    else:
+                        stack.append(other)
+            mask = plain.mask
+            for instance, pin, net in sorted(set(entries)):
+                value = plain.value(net)
+                if not (value & ~function & mask) or not (function & ~value & mask):
+                    polarity = '+'
+                elif not (~value & ~function & mask) or not (function & value):
+                    polarity = '-'
+                else:
+                    raise SystemExit('eco_points: %s/%s reads a part of the %s request of bank %d in neither polarity'
+                                     % (instance, pin, requester, bank))
+                found.setdefault((bank, requester), []).append((instance, pin, net, polarity))
+    return found
 
 
 def describe(design, net, polarity):
@@ -241,6 +380,11 @@ def find_points(base, units, plain, plain_units, contended, contended_units, rep
             report.append('  %-5s %-44s %s' % (requester, describe(base, *point) if point else 'none',
                                                ('copies: ' + ', '.join(others[:4]) + (' ...' if len(others) > 4 else ''))
                                                if others else ''))
+    for (bank, requester), entries in sorted(side_entries(plain, plain_units, base, units, contended,
+                                                          contended_units, points).items()):
+        points[('side', bank, requester)] = entries
+        report.append('bank %d %s enters the chain beside its point at %s' % (bank, requester, ', '.join(
+            '%s/%s (%s%s)' % (instance, pin, polarity, net) for instance, pin, net, polarity in entries)))
     for bank in range(BANKS):
         grant = plain_units.port(port_path(bank), 'seq_gnt')
         points[('seq_grant', bank)] = {net for net, polarity in plain.matches(grant)}
@@ -530,6 +674,16 @@ def build_patch(base, points, cells, resets, masters):
                 continue
             seq_loads.append((instance, pin))
         moves = [(seq_loads, seq_masked)]
+        for index, (instance, pin, source, polarity) in enumerate(points.get(('side', bank, 'seq'), [])):
+            side = patch.net('%s_seq_side%d' % (tag, index))
+            if polarity == '+':
+                patch.cell('and3_1', 'eco_%s_seq_side%d' % (tag, index), {'A': source, 'B': calm[0], 'C': calm[1], 'X': side},
+                           'bank %d: part of the sequencer request masked where it enters the chain' % bank)
+            else:
+                patch.cell('nand3b_1', 'eco_%s_seq_side%d' % (tag, index),
+                           {'A_N': source, 'B': calm[0], 'C': calm[1], 'Y': side},
+                           'bank %d: part of the sequencer request masked where it enters the chain, complement' % bank)
+            moves.append(([(instance, pin)], side))
 
         for thread in range(3):
             kind, net = masks['t%d' % thread]
@@ -541,6 +695,8 @@ def build_patch(base, points, cells, resets, masters):
                 targets = [(select, polarity, [(instance, pin)]) for instance, pin, select, polarity in point[1]]
                 grant, grant_polarity = points[('grant', bank, thread)]
                 targets.append((grant, grant_polarity, list(netlist.loads.get(grant, []))))
+            for instance, pin, source, polarity in points.get(('side', bank, 't%d' % thread), []):
+                targets.append((source, polarity, [(instance, pin)]))
             for source, polarity, loads in targets:
                 moves.append((loads, patch.masked_copy(bank, thread, source, polarity, kind, net)))
 
