@@ -82,7 +82,7 @@ ECO_REPORTS = $(ECO_FLOW)/reports
 ECO_POINTS  = $(ECO_OUT)/points
 ECO_EDITS   = $(ECO_POINTS)/edits.tcl
 ECO_FILES   = flow/eco.tcl flow/eco_common.tcl flow/eco_clocks.tcl flow/eco_chains.tcl flow/eco_route.tcl \
-              flow/layers.tcl flow/grt_layers.tcl
+              flow/layers.tcl flow/grt_layers.tcl flow/parasitics.tcl
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \

@@ -119,3 +119,6 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/decap.tcl
 # Decap cells go in before detailed routing (flow/decap.tcl), so the filler
 # step places plain fill only.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Extraction of the slow corner for the final report (flow/final_rules.tcl)
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_rules.tcl

@@ -22,6 +22,7 @@ foreach macro $macros {
 }
 read_sdc $::env(ECO_BASE_SDC)
 source $platform/setRC.tcl
+source $::env(ECO_FLOW_DIR)/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Connections
