@@ -53,4 +53,6 @@ release-5       ecd8eda  sign-off, B      +0.165    0.00      +0.076  0         
 gating-tests-1  4934f3b  RTL bench        --        --        --      --        --   --          ``gating-tests-1.rst``
 gating-tests-1  cf22c1e  RTL bench        --        --        --      --        --   --          ``gating-tests-1.rst``
 power-1         59eee71  power breakdown  --        --        --      --        --   --          ``power-1.rst``
+corr-1          6e84b74  sign-off slack   +1.315    0.00      +0.075  --        --   622,760     ``corr-1.rst``
+corr-1          6e84b74  slack, B         -0.652    --        +0.075  --        --   --          ``corr-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
