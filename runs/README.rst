@@ -55,4 +55,7 @@ gating-tests-1  cf22c1e  RTL bench        --        --        --      --        
 power-1         59eee71  power breakdown  --        --        --      --        --   --          ``power-1.rst``
 corr-1          6e84b74  sign-off slack   +1.315    0.00      +0.075  --        --   622,760     ``corr-1.rst``
 corr-1          6e84b74  slack, B         -0.652    --        +0.075  --        --   --          ``corr-1.rst``
+margin-1        4934f3b  GDS, margin 0    +1.27     0.00      --      --        --   620,229     ``margin-1.rst``
+margin-1        6e84b74  GDS, margin 0    +1.29     0.00      --      --        --   620,841     ``margin-1.rst``
+margin-1        6e84b74  sign-off slack   +1.031    0.00      +0.080  --        --   623,036     ``margin-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
