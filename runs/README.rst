@@ -58,4 +58,8 @@ corr-1          6e84b74  slack, B         -0.652    --        +0.075  --        
 margin-1        4934f3b  GDS, margin 0    +1.27     0.00      --      --        --   620,229     ``margin-1.rst``
 margin-1        6e84b74  GDS, margin 0    +1.29     0.00      --      --        --   620,841     ``margin-1.rst``
 margin-1        6e84b74  sign-off slack   +1.031    0.00      +0.080  --        --   623,036     ``margin-1.rst``
+place-2         6e84b74  sign-off slack   +0.782    0.00      +0.065  --        --   622,439     ``place-2.rst``
+place-2         6e84b74  slack, B         -1.556    --        +0.068  --        --   --          ``place-2.rst``
+place-2         6e84b74  sign-off slack   +1.379    0.00      +0.058  --        --   622,827     ``place-2.rst``
+place-2         6e84b74  slack, B         -2.317    --        +0.058  --        --   --          ``place-2.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
