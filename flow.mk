@@ -120,8 +120,8 @@ equiv: $(if $(filter 6_final,$(EQUIV_STAGE)),$(FINAL_GDS),$(PLACED))
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_FILES   = flow/pre_cts.tcl flow/gate_places.tcl flow/sram_clock_off.tcl flow/post_cts.tcl flow/spares.tcl flow/parasitics.tcl tools/estimate.tcl
-ROUTE_FILES = flow/layers.tcl flow/grt_layers.tcl flow/post_grt.tcl flow/parasitics.tcl tools/estimate.tcl
+CTS_FILES   = flow/pre_cts.tcl flow/gate_places.tcl flow/sram_clock_off.tcl flow/post_cts.tcl flow/spares.tcl tools/estimate.tcl
+ROUTE_FILES = flow/layers.tcl flow/grt_layers.tcl flow/post_grt.tcl tools/estimate.tcl
 CLOCK_TREE  = $(RESULTS)/4_cts.def
 GLOBAL      = $(RESULTS)/5_1_grt.def
 ROUTED      = $(RESULTS)/5_route.def
@@ -173,7 +173,7 @@ $(ROUTED): $(GLOBAL) flow/decap.tcl
 
 final gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(ROUTED) flow/final_rules.tcl
+$(FINAL_GDS): $(ROUTED) flow/final_rules.tcl flow/parasitics.tcl
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 	$(ORFS) do-gds

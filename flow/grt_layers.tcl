@@ -17,4 +17,3 @@ set_routing_layers -clock Metal3-Metal5
 
 # Wire estimates of the repairs
 source $::env(ESTIMATE_TCL)
-source [file join [file dirname [info script]] parasitics.tcl]

@@ -3,10 +3,9 @@
 # ============================================================================
 
 # The platform's wire values set 2 ohms a cut, a tenth of the technology
-# LEF's value, and the extraction reads the cut resistance from the database
-# too. Sign-off takes the LEF's. The tree is built on the platform's values,
-# with which its estimates were fitted to the routed clock arrivals, and the
-# repairs after it and the final extraction take these.
+# LEF's value, and the extraction reads the cut resistance from the database.
+# Sign-off takes the LEF's. Only the final extraction and the ECO stage take
+# these, so that the base's tree and repairs stay as they were signed off.
 set_layer_rc -via Via1    -resistance 20.0e-3
 set_layer_rc -via Via2    -resistance 20.0e-3
 set_layer_rc -via Via3    -resistance 20.0e-3

@@ -315,7 +315,6 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Timing repair
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] parasitics.tcl]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
