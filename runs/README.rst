@@ -62,4 +62,6 @@ place-2         6e84b74  sign-off slack   +0.782    0.00      +0.065  --        
 place-2         6e84b74  slack, B         -1.556    --        +0.068  --        --   --          ``place-2.rst``
 place-2         6e84b74  sign-off slack   +1.379    0.00      +0.058  --        --   622,827     ``place-2.rst``
 place-2         6e84b74  slack, B         -2.317    --        +0.058  --        --   --          ``place-2.rst``
+corr-1          d2d4568  sign-off slack   +1.281    0.00      +0.076  --        --   625,455     ``corr-1.rst``
+corr-1          d2d4568  slack, B         +0.154    0.00      +0.077  --        --   625,455     ``corr-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================

@@ -51,56 +51,67 @@ the gap, the vias for about 10 ps on this path.
 
 The final report now extracts with a copy of the kit's rules whose
 coupling and fringe capacitances are raised by 12% (``flow/final_rules.tcl``,
-run before the final report), and both that extraction and the repairs
-after the clock tree take the LEF's via resistance (``flow/parasitics.tcl``).
-The ECO stage reads the SPEF of that report. A first trial that also gave
-the tree builder the new via resistance built a tree with 243 ps register
-skew at sign-off (223 ps by the project's clock check, against its 150 ps
-target), so the tree is still built on the platform's values.
+run before the final report), and with the LEF's via resistance
+(``flow/parasitics.tcl``). The ECO stage reads the SPEF of that report and
+routes with the same via resistance.
+
+Two trials also gave the new via resistance to the estimates of the flow
+(commit 6e84b74 and a working tree before it):
+
+* To every stage, the tree builder included. The tree came out with
+  243 ps register skew at sign-off (223 ps by the project's clock check,
+  against its 150 ps target).
+* To the repairs after the tree only (commit 6e84b74). The tree met its
+  targets (109 ps), the base met timing at +1.315 ns at sign-off, and the
+  flow and sign-off agreed within 0.13 ns on every endpoint. But the base
+  came out different, and revision B on it missed by 0.652 ns at sign-off
+  (-0.640 ns in the flow). Its worst path again ran from a thread through
+  a bank's guard into a wait counter in the IO column, on base cells of
+  drive 1 that the ECO loads::
+
+      107.9193    1.4721    1.2872    8.4673 v _46658_/Y (sg13g2_nand3b_1)
+      258.0898    1.0578    1.3339    9.8012 ^ rebuffer11315/Y (sg13g2_inv_2)
+
+The repairs therefore keep the platform's values (commit d2d4568), and
+the base layout stays that of release 5, DEF for DEF.
 
 3 Results
 =========
 
-The table compares the release-5 build with the build of commit 6e84b74
-(both revisions, the ECO stage rerun on the new base). Differences are the
-flow's slack minus sign-off's, per endpoint.
+The table compares the release-5 build with the build of the kept change
+(commit d2d4568) and with the trial of commit 6e84b74, both revisions
+each, with the ECO stage rerun on each base. Differences are the flow's
+slack minus sign-off's, per endpoint. The base DEF of d2d4568 equals
+release 5's, so its sign-off figures are those of release 5.
 
-==========================================  =====================  =====================
-Figure                                      Release 5              6e84b74
-==========================================  =====================  =====================
-Base setup, flow / sign-off                 +1.276 / +1.281 ns     +1.305 / +1.315 ns
-Base, all endpoints, median difference      +0.043 ns              -0.005 ns
-Base, all endpoints, 95% within             0.337 ns               0.056 ns
-Base, all endpoints, largest difference     +0.635 ns              +0.131 ns
-Revision B setup, flow / sign-off           +0.728 / +0.165 ns     -0.640 / -0.652 ns
-Revision B, 100 worst, median difference    +0.459 ns              -0.026 ns
-Revision B, 100 worst, largest difference   +0.610 ns              -0.052 ns
-Base hold, fast (sign-off)                  +0.076 ns              +0.075 ns
-Base register skew (own check)              122 ps                 109 ps
-Base cells / standard-cell area             37,906 / 625,455 um2   37,430 / 622,760 um2
-==========================================  =====================  =====================
+==========================================  ===============  ===============  ===============
+Figure                                      Release 5        d2d4568          6e84b74
+==========================================  ===============  ===============  ===============
+Base setup, flow / sign-off                 +1.276 / +1.281  +1.275 / +1.281  +1.305 / +1.315
+Base, all endpoints, median difference      +0.043           -0.005           -0.005
+Base, all endpoints, 95% within             0.337            0.058            0.056
+Base, all endpoints, largest difference     +0.635           +0.128           +0.131
+Revision B setup, flow / sign-off           +0.728 / +0.165  +0.124 / +0.154  -0.640 / -0.652
+Revision B, 100 worst, median difference    +0.459           -0.008           -0.026
+Revision B, 100 worst, largest difference   +0.610           -0.085           -0.052
+Base cells                                  37,906           37,906           37,430
+==========================================  ===============  ===============  ===============
 
-The two readings now agree within 0.13 ns on every endpoint and within
-0.05 ns on the worst paths of both revisions. The base still meets timing
-after repair against the new parasitics.
-
-Revision B no longer meets timing on this base (-0.652 ns at sign-off).
-Its worst path again runs from a thread through a bank's guard into a wait
-counter in the IO column, and the repaired base left weak cells on the
-long nets there::
-
-    107.9193    1.4721    1.2872    8.4673 v _46658_/Y (sg13g2_nand3b_1)
-    258.0898    1.0578    1.3339    9.8012 ^ rebuffer11315/Y (sg13g2_inv_2)
-
-The flow now reads this miss as sign-off does. Its cause, the place of the
-wait counters, is the subject of run place-2.
+All slacks and differences are in ns. With the kept change the flow and
+sign-off agree within 0.13 ns on every endpoint of both revisions and
+within 0.09 ns on their 100 worst paths, where release 5 was 0.61 ns
+apart. The base is unchanged and meets timing (+1.281 ns), and revision B
+meets at +0.154 ns, 11 ps below release 5 since its ECO routes now see the
+LEF's vias.
 
 4 Not checked
 =============
 
 Only the slack and clock checks of the sign-off command were run on the
-new databases. The repairs still estimate wires with the kit's nominal
-capacitance, since the router's estimate rules are named in tools/. Hold
-in the flow's own reports is now read at the fast corner with the slow
-corner's capacitance. The remaining differences of up to 0.13 ns on single
-endpoints were not traced.
+new databases. The repairs still estimate wires with the platform's via
+resistance and the kit's nominal capacitance, so they remain optimistic on
+long nets; the estimate rules are named in tools/. Repair on the sign-off
+values waits for an ECO stage that holds revision B on a changed base (run
+place-2). Hold in the flow's own reports is now read at the fast corner
+with the slow corner's capacitance. The remaining differences of up to
+0.13 ns on single endpoints were not traced.

@@ -15,8 +15,8 @@ default activity, not the reference workload's.
 ======================================
 
 Two pairs were built, each with the margin at 1.8 ns and at its stock
-value of 0: the release-5 inputs (commit 4934f3b) and the inputs with the
-parasitics of run corr-1 (commit 6e84b74). The release-5 build with 1.8 ns
+value of 0: the release-5 inputs (commit 4934f3b) and the inputs of commit
+6e84b74, whose repairs take the LEF's via resistance (run corr-1). The release-5 build with 1.8 ns
 is equal to run release-5, DEF for DEF.
 
 ======================================  ===========  ===========  ===========  ===========
@@ -32,7 +32,7 @@ Setup slack, flow                       +1.27 ns     +1.276 ns    +1.29 ns     +
 ======================================  ===========  ===========  ===========  ===========
 
 On the release-5 inputs the margin costs 5,226 um2 (0.8% of the cell
-area), 664 cells and 0.5 mW. With the parasitics of run corr-1 it costs
+area), 664 cells and 0.5 mW. On the inputs of commit 6e84b74 it costs
 1,919 um2 (0.3%), 151 cells and 0.4 mW. The worst setup slack is an SRAM
 read in every build, which no margin improves.
 
@@ -66,7 +66,7 @@ other paths already had 1.8 ns or gained it cheaply. The narrow version
 was therefore not kept, and the wide margin stays as it is.
 
 The margin at the endpoints does not hold revision B either. On the base
-of run corr-1, with 1.8 ns everywhere, revision B misses by 0.652 ns,
+of commit 6e84b74, with 1.8 ns everywhere, revision B misses by 0.652 ns,
 because the ECO loads base nets whose drivers the repair left at drive 1
 (a NAND3B driving 108 fF in 1.29 ns on the worst path). The margin is
 kept on every endpoint of those nets but says nothing about their drivers.

@@ -12,8 +12,8 @@ moved, but revision B's worst path did not improve.
 1 Cause
 =======
 
-In the release-5 placement (the same in run corr-1, whose change comes
-after placement) every wait counter lies 950 to 1,730 um from its thread.
+In the release-5 placement (the same in the builds of run corr-1, whose
+changes come after placement) every wait counter lies 950 to 1,730 um from its thread.
 The table gives the median places of the counters and of each thread's
 state, address and trail registers.
 
@@ -51,7 +51,7 @@ it at the west edge.
 
 Both trials added a region in ``flow/regions.tcl`` at the centre of the
 node-store banks, found from the macros. They were built from the working
-tree on top of commit 6e84b74, with the parasitics of run corr-1.
+tree on top of commit 6e84b74 (run corr-1).
 
 * Longest-wait register alone, 100 um box. The register moved to the
   centre (1204, 762 um), but the counters, the compare trees and the
@@ -68,7 +68,7 @@ grants only (run margin-1) and with it on every path. Slack is the
 sign-off command's.
 
 ==========================================  ===============  ===============  ===============
-Figure                                      corr-1 base      Region, narrow   Region, wide
+Figure                                      6e84b74 base     Region, narrow   Region, wide
                                                              margin           margin
 ==========================================  ===============  ===============  ===============
 Counter to thread, largest                  1,725 um         619 um           619 um
