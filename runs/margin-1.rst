@@ -16,8 +16,8 @@ default activity, not the reference workload's.
 
 Two pairs were built, each with the margin at 1.8 ns and at its stock
 value of 0: the release-5 inputs (commit 4934f3b) and the inputs of commit
-6e84b74, whose repairs take the LEF's via resistance (run corr-1). The release-5 build with 1.8 ns
-is equal to run release-5, DEF for DEF.
+6e84b74, whose repairs take the LEF's via resistance (run corr-1). The
+release-5 build with 1.8 ns is equal to run release-5, DEF for DEF.
 
 ======================================  ===========  ===========  ===========  ===========
 Figure                                  4934f3b      4934f3b      6e84b74      6e84b74
