@@ -53,15 +53,15 @@ release-5       ecd8eda  sign-off, B      +0.165    0.00      +0.076  0         
 gating-tests-1  4934f3b  RTL bench        --        --        --      --        --   --          ``gating-tests-1.rst``
 gating-tests-1  cf22c1e  RTL bench        --        --        --      --        --   --          ``gating-tests-1.rst``
 power-1         59eee71  power breakdown  --        --        --      --        --   --          ``power-1.rst``
-corr-1          6e84b74  sign-off slack   +1.315    0.00      +0.075  --        --   622,760     ``corr-1.rst``
-corr-1          6e84b74  slack, B         -0.652    --        +0.075  --        --   --          ``corr-1.rst``
+corr-1          45e0c2f  sign-off slack   +1.315    0.00      +0.075  --        --   622,760     ``corr-1.rst``
+corr-1          45e0c2f  slack, B         -0.652    --        +0.075  --        --   --          ``corr-1.rst``
 margin-1        4934f3b  GDS, margin 0    +1.27     0.00      --      --        --   620,229     ``margin-1.rst``
-margin-1        6e84b74  GDS, margin 0    +1.29     0.00      --      --        --   620,841     ``margin-1.rst``
-margin-1        6e84b74  sign-off slack   +1.031    0.00      +0.080  --        --   623,036     ``margin-1.rst``
-place-2         6e84b74  sign-off slack   +0.782    0.00      +0.065  --        --   622,439     ``place-2.rst``
-place-2         6e84b74  slack, B         -1.556    --        +0.068  --        --   --          ``place-2.rst``
-place-2         6e84b74  sign-off slack   +1.379    0.00      +0.058  --        --   622,827     ``place-2.rst``
-place-2         6e84b74  slack, B         -2.317    --        +0.058  --        --   --          ``place-2.rst``
-corr-1          d2d4568  sign-off slack   +1.281    0.00      +0.076  --        --   625,455     ``corr-1.rst``
-corr-1          d2d4568  slack, B         +0.154    0.00      +0.077  --        --   625,455     ``corr-1.rst``
+margin-1        45e0c2f  GDS, margin 0    +1.29     0.00      --      --        --   620,841     ``margin-1.rst``
+margin-1        45e0c2f  sign-off slack   +1.031    0.00      +0.080  --        --   623,036     ``margin-1.rst``
+place-2         45e0c2f  sign-off slack   +0.782    0.00      +0.065  --        --   622,439     ``place-2.rst``
+place-2         45e0c2f  slack, B         -1.556    --        +0.068  --        --   --          ``place-2.rst``
+place-2         45e0c2f  sign-off slack   +1.379    0.00      +0.058  --        --   622,827     ``place-2.rst``
+place-2         45e0c2f  slack, B         -2.317    --        +0.058  --        --   --          ``place-2.rst``
+corr-1          1ef0b30  sign-off slack   +1.281    0.00      +0.076  --        --   625,455     ``corr-1.rst``
+corr-1          1ef0b30  slack, B         +0.154    0.00      +0.077  --        --   625,455     ``corr-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================

@@ -56,12 +56,12 @@ run before the final report), and with the LEF's via resistance
 routes with the same via resistance.
 
 Two trials also gave the new via resistance to the estimates of the flow
-(commit 6e84b74 and a working tree before it):
+(commit 45e0c2f and a working tree before it):
 
 * To every stage, the tree builder included. The tree came out with
   243 ps register skew at sign-off (223 ps by the project's clock check,
   against its 150 ps target).
-* To the repairs after the tree only (commit 6e84b74). The tree met its
+* To the repairs after the tree only (commit 45e0c2f). The tree met its
   targets (109 ps), the base met timing at +1.315 ns at sign-off, and the
   flow and sign-off agreed within 0.13 ns on every endpoint. But the base
   came out different, and revision B on it missed by 0.652 ns at sign-off
@@ -72,20 +72,20 @@ Two trials also gave the new via resistance to the estimates of the flow
       107.9193    1.4721    1.2872    8.4673 v _46658_/Y (sg13g2_nand3b_1)
       258.0898    1.0578    1.3339    9.8012 ^ rebuffer11315/Y (sg13g2_inv_2)
 
-The repairs therefore keep the platform's values (commit d2d4568), and
+The repairs therefore keep the platform's values (commit 1ef0b30), and
 the base layout stays that of release 5, DEF for DEF.
 
 3 Results
 =========
 
 The table compares the release-5 build with the build of the kept change
-(commit d2d4568) and with the trial of commit 6e84b74, both revisions
+(commit 1ef0b30) and with the trial of commit 45e0c2f, both revisions
 each, with the ECO stage rerun on each base. Differences are the flow's
-slack minus sign-off's, per endpoint. The base DEF of d2d4568 equals
+slack minus sign-off's, per endpoint. The base DEF of 1ef0b30 equals
 release 5's, so its sign-off figures are those of release 5.
 
 ==========================================  ===============  ===============  ===============
-Figure                                      Release 5        d2d4568          6e84b74
+Figure                                      Release 5        1ef0b30          45e0c2f
 ==========================================  ===============  ===============  ===============
 Base setup, flow / sign-off                 +1.276 / +1.281  +1.275 / +1.281  +1.305 / +1.315
 Base, all endpoints, median difference      +0.043           -0.005           -0.005

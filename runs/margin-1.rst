@@ -16,11 +16,11 @@ default activity, not the reference workload's.
 
 Two pairs were built, each with the margin at 1.8 ns and at its stock
 value of 0: the release-5 inputs (commit 4934f3b) and the inputs of commit
-6e84b74, whose repairs take the LEF's via resistance (run corr-1). The
+45e0c2f, whose repairs take the LEF's via resistance (run corr-1). The
 release-5 build with 1.8 ns is equal to run release-5, DEF for DEF.
 
 ======================================  ===========  ===========  ===========  ===========
-Figure                                  4934f3b      4934f3b      6e84b74      6e84b74
+Figure                                  4934f3b      4934f3b      45e0c2f      45e0c2f
                                         margin 0     margin 1.8   margin 0     margin 1.8
 ======================================  ===========  ===========  ===========  ===========
 Cells                                   37,242       37,906       37,279       37,430
@@ -32,7 +32,7 @@ Setup slack, flow                       +1.27 ns     +1.276 ns    +1.29 ns     +
 ======================================  ===========  ===========  ===========  ===========
 
 On the release-5 inputs the margin costs 5,226 um2 (0.8% of the cell
-area), 664 cells and 0.5 mW. On the inputs of commit 6e84b74 it costs
+area), 664 cells and 0.5 mW. On the inputs of commit 45e0c2f it costs
 1,919 um2 (0.3%), 151 cells and 0.4 mW. The worst setup slack is an SRAM
 read in every build, which no margin improves.
 
@@ -46,10 +46,10 @@ in run spares-1 (2,605 clock pins). It was set as a setup uncertainty of
 2.1 ns on their clock pins for the repairs after the tree and after global
 routing, and removed before each stage wrote its constraints, with the
 margin elsewhere at 0. It was built from the working tree on top of commit
-6e84b74.
+45e0c2f.
 
 ======================================  ====================  ====================
-Figure (inputs of 6e84b74)              Margin 1.8 on every   Margin 1.8 behind
+Figure (inputs of 45e0c2f)              Margin 1.8 on every   Margin 1.8 behind
                                         path                  the grants
 ======================================  ====================  ====================
 Cells                                   37,430                37,567
@@ -66,7 +66,7 @@ other paths already had 1.8 ns or gained it cheaply. The narrow version
 was therefore not kept, and the wide margin stays as it is.
 
 The margin at the endpoints does not hold revision B either. On the base
-of commit 6e84b74, with 1.8 ns everywhere, revision B misses by 0.652 ns,
+of commit 45e0c2f, with 1.8 ns everywhere, revision B misses by 0.652 ns,
 because the ECO loads base nets whose drivers the repair left at drive 1
 (a NAND3B driving 108 fF in 1.29 ns on the worst path). The margin is
 kept on every endpoint of those nets but says nothing about their drivers.

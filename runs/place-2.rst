@@ -51,7 +51,7 @@ it at the west edge.
 
 Both trials added a region in ``flow/regions.tcl`` at the centre of the
 node-store banks, found from the macros. They were built from the working
-tree on top of commit 6e84b74 (run corr-1).
+tree on top of commit 45e0c2f (run corr-1).
 
 * Longest-wait register alone, 100 um box. The register moved to the
   centre (1204, 762 um), but the counters, the compare trees and the
@@ -68,7 +68,7 @@ grants only (run margin-1) and with it on every path. Slack is the
 sign-off command's.
 
 ==========================================  ===============  ===============  ===============
-Figure                                      6e84b74 base     Region, narrow   Region, wide
+Figure                                      45e0c2f base     Region, narrow   Region, wide
                                                              margin           margin
 ==========================================  ===============  ===============  ===============
 Counter to thread, largest                  1,725 um         619 um           619 um
