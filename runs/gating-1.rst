@@ -61,13 +61,13 @@ The table compares the trees.
 =========================  =========================  =========================
 Figure                     Release 1.2 (release-5)    Gated engine (gating-1)
 =========================  =========================  =========================
-Clock gates on clk_px      6                          20
+Clock gates                6                          22
 Clock buffers              1,478                      1,865
 Leaves by sinks            1:15 2:72 3:111 4:428      1:124 2:249 3:343 4:321
                            5:538 6:55                 5:295 6:136
 Insertion, routed          1.483 to 1.605 ns          1.441 to 1.611 ns
 Register skew              122 ps                     169 ps
-Clock buffer power         7.07 mW                    see below
+Clock buffer power         7.07 mW                    3.37 mW
 =========================  =========================  =========================
 
 Each gate's branch ends in leaves of its own registers, so the leaves are
@@ -75,6 +75,72 @@ smaller and the tree has about 390 buffers more. The free root tree now
 clocks 416 registers (the control, the read-data registers and read flags of
 the bank ports, the reset synchronizers and two pass-through flags) and the
 gates.
+
+Workload power
+==============
+
+The sign-off command's power check gives 20.748 mW for the base of this run
+against 33.511 mW for release 1.2, under the specification's goal of
+26.0 mW. The tables below are printed by ``scripts/power_breakdown.py`` from
+the two runs' per-instance tables (typical corner, activity of the reference
+workload), release 1.2 first.
+
+Registers are scan flops, and clock tree buffers are the cells found on the
+clock nets.
+
+=========================  ============  ===========  =========  ========  =========
+Kind                       Cells before  Cells after  mW before  mW after  Change mW
+=========================  ============  ===========  =========  ========  =========
+registers                          5256         5258     16.079     7.068     -9.010
+clock gates                           6           22      0.017     0.051     +0.033
+clock tree buffers                 1478         1875      7.065     3.369     -3.696
+SRAM macros                          10           10      7.706     7.709     +0.003
+combinational logic               29255        27996      2.643     2.550     -0.092
+fill, decap, tie, antenna        120972       120986      0.001     0.001     +0.000
+total                            156977       156147     33.511    20.748    -12.762
+=========================  ============  ===========  =========  ========  =========
+
+Cells named after a unit keep it. Unnamed logic and repair buffers take the
+unit of the registers, macro inputs and clock gate enables that their output
+drives, traced back through the netlist level by level (28418 cells of the
+first table, 16 levels). A cell that drives several units takes the unit with
+the most loads, and the engine top where engine units tie. Cells that reach no
+register stay under 'other, no unit'. Clock gates count to the unit that they
+gate and SRAM macros to memories.
+
+====================  ============  ===========  =========  ========  =========
+Unit                  Cells before  Cells after  mW before  mW after  Change mW
+====================  ============  ===========  =========  ========  =========
+register port                  253          242      0.099     0.099     +0.001
+control                        472          469      0.512     0.517     +0.006
+reset synchronizers              9            8      0.012     0.012     +0.000
+loader                         705          689      0.171     0.168     -0.002
+sorter                        1061         1003      0.281     0.281     +0.000
+resolve                       2498         2523      0.444     0.463     +0.019
+output                         686          679      0.128     0.123     -0.005
+pass-through                   804          793      2.099     2.115     +0.015
+engine sequencer              9448         9400      5.909     2.254     -3.655
+engine union unit             6330         5467      3.648     0.853     -2.795
+engine thread 0                850          817      0.521     0.123     -0.398
+engine thread 1                859          916      0.505     0.081     -0.424
+engine thread 2                842          813      0.509     0.051     -0.459
+engine thread 3                834          812      0.493     0.040     -0.453
+engine bank port 0             760          723      0.394     0.281     -0.113
+engine bank port 1             745          730      0.385     0.277     -0.108
+engine bank port 2             745          732      0.383     0.268     -0.115
+engine bank port 3             767          735      0.399     0.284     -0.115
+engine bank port 4             765          737      0.373     0.278     -0.095
+engine bank port 5             737          756      0.360     0.267     -0.093
+engine bank port 6             730          751      0.363     0.274     -0.089
+engine bank port 7             751          758      0.379     0.290     -0.089
+engine top                    1715         1586      0.267     0.157     -0.110
+memories                       292          279      7.736     7.742     +0.006
+clock tree                    1478         1875      7.065     3.369     -3.696
+spares and tie cells          2550         2517      0.000     0.000     +0.000
+fill, decap, antenna        119102       119145      0.001     0.001     +0.000
+other, no unit                 189          192      0.076     0.082     +0.006
+total                       156977       156147     33.511    20.748    -12.762
+====================  ============  ===========  =========  ========  =========
 
 Timing
 ======

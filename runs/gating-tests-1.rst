@@ -306,3 +306,17 @@ on a gated clock. The comparisons ran on the RTL only, not on a netlist, and
 only in functional mode with ``scan_en`` at 0. The reference comparison holds
 the RTL to one earlier commit, so it serves only while that commit is the
 function that the gates must keep.
+
+Final RTL
+=========
+
+The bank ports' read and wait gates were removed after this run (commit
+2384a93), and the union table's relink enable now reads the entry's valid
+flag (commit f6f8de2). On the RTL of commit f6f8de2, ``make
+gating-reference`` gives 11 of 11 runs equal to the ungated RTL of commit
+4934f3b. The open-gates comparison still fails on it by construction: the
+slot, table-entry and write-list registers load in every cycle in which
+their gate is enabled and keep no load condition of their own (MRU
+Specification, section 6.5), so an always-open gate loads them in every
+cycle. It was not run again, and the duty table above is that of commit
+cf22c1e.
