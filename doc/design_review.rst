@@ -188,3 +188,63 @@ covers it.
      - Fixed in revision B's patch. An assertion in every thread holds
        starving to a wait of four or more. It passes in every bench run of
        run guard-1 and trips when starving is taken at three losses.
+
+3  Clock Gating Review
+======================
+
+The clock-gating plan (MRU Specification, section 6.5) was reviewed against
+the requirements and the plan by working concrete cases through the RTL and
+revision B's patch, with short RTL runs of the locked bench and scratch
+monitors that were not kept. The findings and their settlement are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Section 10 let a loss-count spare join the nearest free-running leaf,
+       and its reserve counted free-running slots beside the arbiters, while
+       revision B's RTL clocks the loss counts on the engine clock. An ECO
+       that followed the text would fail the equivalence proof.
+     - medium
+     - Section 10 and the ECO stage use only leaves behind the engine's
+       phase gate alone, and the stage stops where none is in reach. The
+       clock check counts those slots in the guard area.
+     - Clock check on run gating-1's database: 567 free slots, 8 needed.
+       The ECO stage has not run on the gated base.
+   * - G2
+     - After power-up the union table's entries that were never written
+       have unknown groups, so their gates see an unknown enable in the
+       first job (seen in the directed and random runs).
+     - low
+     - A commit relinks only valid entries.
+     - Every locked bench test and the reference comparison on commit
+       f6f8de2 (11 of 11 runs equal).
+   * - G3
+     - The plan said the thread's own clock would not run in every lost
+       cycle. It does, since a requesting thread is busy, and a scratch
+       change that moved the loss count onto it passed the contention run.
+     - low
+     - The reason is stated as the thread gate's enable being a load
+       condition that a later change may narrow. The engine's two-cycle
+       tail is called margin.
+     - Section 6.5.
+   * - G4
+     - The plan did not say which gates clock during reset.
+     - low
+     - Section 6.5 states that the phase and thread gates do, and that the
+       other group gates clock only registers without a reset.
+     - Section 6.5, four-state runs of run gating-1.
+   * - G5
+     - The reset term of an enable changes asynchronously and can pass a
+       short pulse through a gate.
+     - low
+     - Section 6.5 gives the reason it is harmless: registers with a reset
+       are held, and the others are written before they are read.
+     - Section 6.5. Not simulated.
