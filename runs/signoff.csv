@@ -1,19 +1,19 @@
 name,figure,value
 mru,bench_contention_max_wait,267
 mru,bench_cycles,32853
-mru,cell_area_um2,625455
+mru,cell_area_um2,617429
 mru,core_area_um2,3.06572e+06
 mru,die_area_um2,3.17542e+06
-mru,excepted_endpoints,2688
+mru,excepted_endpoints,2702
 mru,exceptions,16
-mru,hold_slack_ns,0.076344
+mru,hold_slack_ns,0.02807
 mru,max_delays_ns,10
 mru,period_ns,10
-mru,power_mw,33.5108
-mru,setup_slack_ns,1.28127
-mru,synth_cells,29445
-mru,timed_endpoints,25288
-mru,wire_length_um,3.12745e+06
+mru,power_mw,20.7484
+mru,setup_slack_ns,1.35743
+mru,synth_cells,28687
+mru,timed_endpoints,25308
+mru,wire_length_um,3.11281e+06
 mru_eco,bench_contention_max_wait,5
 mru_eco,bench_cycles,32839
 mru_eco,cell_area_um2,625455
