@@ -25,6 +25,8 @@ CHECK_PATTERNS = PATTERNS + BANKS * len(PAIRS) * SCENARIO
 FLAG_COPIES = 4
 BUFFER_REACH = 150.0
 SPARE_PREFIX = 'spare_'
+ENGINE_GATE  = 'u_gate_engine.u_cell'
+LEAF_REACH   = 90.0
 
 # Gates that no spare master carries, as spare masters: the first part of
 # each drives a new net that the second part reads.
@@ -903,9 +905,10 @@ def main():
     masters = set(spares.values())
     patch = build_patch(patched_base, points, cells, reset_nets(patched_base), masters)
     places = read_places(base_def)
-    mapping, targets = assign_spares(patch, patched_netlist, places, spares)
-    buffers, heavy = buffer_long_nets(patch, patched_netlist, places, spares, mapping)
-    mapping, targets = assign_spares(patch, patched_netlist, places, spares, mapping, heavy)
+    usable = clocked_spares(base_netlist, cells, places, spares)
+    mapping, targets = assign_spares(patch, patched_netlist, places, usable)
+    buffers, heavy = buffer_long_nets(patch, patched_netlist, places, usable, mapping)
+    mapping, targets = assign_spares(patch, patched_netlist, places, usable, mapping, heavy)
     new_units_netlist = netsim.flatten(netsim.read_verilog(new_units_file), 'mru', cells)
     reference = Design(new_units_netlist, cells, held, lazy=True)
     differ, missing, extra = compare(Design(patched_netlist, cells, held, lazy=True), reference)
@@ -978,6 +981,54 @@ def drop_spares(netlist):
     if not spares:
         raise SystemExit('eco_points: the base holds no spare cells')
     return spares
+
+
+def clocked_spares(netlist, cells, places, spares):
+    """Spare flops can only be used where the ECO stage finds a clock leaf
+    for them: a leaf behind the engine's phase gate alone, with at most 6
+    sinks and no SRAM, whose buffer lies within reach. Revision B's loss
+    counts run on the engine clock. Other spare flops are left out."""
+    def gates_above(net):
+        gates = []
+        for depth in range(32):
+            driver = netlist.driver.get(net)
+            if driver is None:
+                break
+            master, connections = netlist.cells[driver[0]]
+            if 'slgcp' in master:
+                gates.append(driver[0])
+                net = connections.get('CLK')
+            elif master.startswith(('sg13g2_buf', 'sg13g2_inv')):
+                net = connections.get('A')
+            else:
+                break
+        return gates
+
+    leaves = set()
+    for name, (master, connections) in netlist.cells.items():
+        if not cells.get(master) or not cells[master].sequential or 'CLK' not in connections:
+            continue
+        net = connections['CLK']
+        driver = netlist.driver.get(net)
+        if driver is None or not netlist.cells[driver[0]][0].startswith(('sg13g2_buf', 'sg13g2_inv')):
+            continue
+        loads = netlist.loads.get(net, [])
+        if len(loads) > 6 or any(netlist.cells[load[0]][0].startswith('RM_') for load in loads):
+            continue
+        if gates_above(net) == [ENGINE_GATE] and driver[0] in places:
+            leaves.add(driver[0])
+    points = [places[leaf][1:] for leaf in sorted(leaves)]
+    kept = {}
+    for spare, master in spares.items():
+        if cells[master].sequential:
+            x, y = places[spare][1:]
+            if not any((x - lx) ** 2 + (y - ly) ** 2 <= LEAF_REACH ** 2 for lx, ly in points):
+                continue
+        kept[spare] = master
+    dropped = sum(1 for spare in spares if spare not in kept)
+    print('eco_points: %d engine-clock leaves with room; %d spare flops out of their reach left out'
+          % (len(leaves), dropped))
+    return kept
 
 
 COMPONENT = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)', re.M)

@@ -192,7 +192,10 @@ foreach name $flops {
     }
   }
   set buffer [$driver getInst]
-  set distance [expr {hypot([[$buffer getBBox] xMin] - [[$inst getBBox] xMin], [[$buffer getBBox] yMin] - [[$inst getBBox] yMin]) / $dbu}]
+  set from [$buffer getBBox]
+  set to   [$inst getBBox]
+  set distance [expr {hypot(([$from xMin] + [$from xMax] - [$to xMin] - [$to xMax]) / 2.0,
+                            ([$from yMin] + [$from yMax] - [$to yMin] - [$to yMax]) / 2.0) / $dbu}]
   set added_buffer [expr {![dict exists $base [$buffer getName]]}]
   puts [format "eco_report: flop %s on %s (%s), %d sinks, %.1f um" $name [$net getName] [$buffer getName] $sinks $distance]
   if {$sinks > 8 || $distance > 100.0 || $added_buffer} {
