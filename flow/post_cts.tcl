@@ -160,8 +160,9 @@ foreach macro [$block getInsts] {
   }
 
   # Capture registers behind clock gates leave an ungated leaf near the pin
-  # whose registers are clocked closest to them. The copy stands at the pin,
-  # so the wire to it adds about 0.25 ps a micron to the leaf's arrival.
+  # whose registers are clocked closest to them. A buffer of drive 4 beside
+  # that leaf drives the wire to the pin, which adds about 0.5 ps a micron
+  # to the leaf's arrival.
   if {$source eq ""} {
     set times [lmap register $registers { clock_arrival [$register findITerm CLK] }]
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -173,11 +174,11 @@ foreach macro [$block getInsts] {
       lassign [$leaf getLocation] x y
       set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
       if {$distance > $sram_reach} continue
-      set wire [expr {0.00025 * $distance / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+      set wire [expr {0.0005 * $distance / [[ord::get_db_tech] getDbUnitsPerMicron]}]
       set gap [expr {abs([clock_arrival [first_sink $leaf]] + $wire - $target)}]
       if {$best eq "" || $gap < $best} {
         set best $gap
-        lassign [list $net [$leaf getMaster] [$leaf getName]] source master beside
+        lassign [list $net [$db findMaster sg13g2_buf_4] [$leaf getName]] source master beside
       }
     }
   }
@@ -213,8 +214,10 @@ foreach macro [$block getInsts] {
   foreach iterm $pins {
     $iterm connect $net
   }
-  set box [[lindex $pins 0] getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  # The copy stands beside the cell that it copies, so that the net it
+  # shares carries no long wire, which delayed the copied leaf's siblings.
+  lassign [[$block findInst $beside] getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "post_cts: [$macro getName] clocked by [$buffer getName] beside $beside"
   incr hung
