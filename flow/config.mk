@@ -65,7 +65,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CLUSTER_FLOPS          = 0
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_place.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/reserve.tcl
 
 # ----------------------------------------------------------------------------
