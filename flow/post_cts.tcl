@@ -19,7 +19,7 @@ proc capture_registers {macro} {
       lappend nets [$iterm getNet]
     }
   }
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -159,15 +159,16 @@ foreach macro [$block getInsts] {
     }
   }
 
-  # Capture registers behind clock gates leave an ungated leaf near the pin
-  # whose registers are clocked closest to them. A buffer of drive 4 beside
-  # that leaf drives the wire to the pin, which adds about 0.5 ps a micron
-  # to the leaf's arrival.
+  # Capture registers behind clock gates leave an ungated leaf near the pin.
+  # A buffer of drive 4 beside such a leaf, on its input net, drives the
+  # wire to the pin. The leaves whose arrival, with about 0.5 ps a micron
+  # for that wire, comes closest to the capture registers' are tried in
+  # turn, and the one that the timer finds closest is kept.
   if {$source eq ""} {
     set times [lmap register $registers { clock_arrival [$register findITerm CLK] }]
     set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set box [[lindex $pins 0] getBBox]
-    set best ""
+    set candidates {}
     foreach leaf [ungated_leaves] {
       set net [input_net $leaf]
       if {[sink_count $net] >= 8} continue
@@ -175,10 +176,27 @@ foreach macro [$block getInsts] {
       set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
       if {$distance > $sram_reach} continue
       set wire [expr {0.0005 * $distance / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-      set gap [expr {abs([clock_arrival [first_sink $leaf]] + $wire - $target)}]
+      lappend candidates [list [expr {abs([clock_arrival [first_sink $leaf]] + $wire - $target)}] $leaf]
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+      set leaf [lindex $candidate 1]
+      set trial [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] sram_clock_trial]
+      set trial_net [odb::dbNet_create $block sram_clock_trial]
+      [$trial findITerm A] connect [input_net $leaf]
+      [$trial findITerm X] connect $trial_net
+      [lindex $pins 0] connect $trial_net
+      lassign [$leaf getLocation] x y
+      $trial setLocation $x $y
+      $trial setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set gap [expr {abs([clock_arrival [lindex $pins 0]] - $target)}]
+      [lindex $pins 0] disconnect
+      odb::dbInst_destroy $trial
+      odb::dbNet_destroy $trial_net
       if {$best eq "" || $gap < $best} {
         set best $gap
-        lassign [list $net [$db findMaster sg13g2_buf_4] [$leaf getName]] source master beside
+        lassign [list [input_net $leaf] [$db findMaster sg13g2_buf_4] [$leaf getName]] source master beside
       }
     }
   }

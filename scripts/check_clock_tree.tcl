@@ -306,7 +306,7 @@ proc capture_registers {macro} {
       lappend nets [$iterm getNet]
     }
   }
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
