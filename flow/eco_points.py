@@ -27,6 +27,7 @@ BUFFER_REACH = 150.0
 SPARE_PREFIX = 'spare_'
 ENGINE_GATE  = 'u_gate_engine.u_cell'
 LEAF_REACH   = 90.0
+THREAD_REACH = 250.0
 
 # Gates that no spare master carries, as spare masters: the first part of
 # each drives a new net that the second part reads.
@@ -1045,7 +1046,7 @@ def read_places(path):
     return places
 
 
-def first_choice(new, masters, members, cell_nets, places, by_master, targets):
+def first_choice(new, masters, members, cell_nets, places, by_master, targets, allowed):
     """Pairs of new cell and free spare, shortest first, from the mean place
     of the cells that each new cell connects to. Fills targets."""
     for settle in range(20):
@@ -1064,10 +1065,20 @@ def first_choice(new, masters, members, cell_nets, places, by_master, targets):
     for name in sorted(new):
         x, y = targets[name]
         for spare in by_master[masters[name]]:
+            if name in allowed and spare not in allowed[name]:
+                continue
             pairs.append((abs(places[spare][1] - x) + abs(places[spare][2] - y), name, spare))
     pairs.sort()
     mapping = {}
     taken = set()
+    # Cells held to a few spares choose first, the most held first.
+    for name in sorted(allowed, key=lambda name: (len(allowed[name]), name)):
+        x, y = targets[name]
+        free = sorted((abs(places[spare][1] - x) + abs(places[spare][2] - y), spare)
+                      for spare in allowed[name] if spare not in taken)
+        if free:
+            mapping[name] = free[0][1]
+            taken.add(free[0][1])
     for distance, name, spare in pairs:
         if name in mapping or spare in taken:
             continue
@@ -1077,6 +1088,32 @@ def first_choice(new, masters, members, cell_nets, places, by_master, targets):
     if missing:
         raise SystemExit('eco_points: no free spare of %s for %s' % (masters[missing[0]], missing[0]))
     return mapping
+
+
+def thread_homes(patch, places, spares):
+    """A thread's loss-count flops take spare flops within THREAD_REACH of
+    the mean place of the thread's registers, so that the count and its
+    logic stand beside the thread's lost grant on cycle 1 of the hop, and
+    not beside the wait counter bit that it also reads, which the placer
+    may leave far away."""
+    homes = collections.defaultdict(list)
+    for name, place in places.items():
+        match = re.match(r'u_union_find\.g_thread\[(\d+)\]\.', name)
+        if match and '$_' in name and '.wait_count' not in name:
+            homes[int(match.group(1))].append(place[1:])
+    allowed = {}
+    for name, master, connections, purpose in patch.new_cells:
+        match = re.match(r'u_union_find\.g_thread\[(\d+)\]\.', name)
+        if not match or not patch.cells[master].sequential or not homes[int(match.group(1))]:
+            continue
+        points = homes[int(match.group(1))]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        near = {spare for spare, spare_master in spares.items() if spare_master == master
+                and (places[spare][1] - x) ** 2 + (places[spare][2] - y) ** 2 <= THREAD_REACH ** 2}
+        if len(near) >= 4:
+            allowed[name] = near
+    return allowed
 
 
 def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
@@ -1091,6 +1128,7 @@ def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
     stays beside its gate."""
     new = {name: connections for name, master, connections, purpose in patch.new_cells}
     masters = {name: master for name, master, connections, purpose in patch.new_cells}
+    allowed = thread_homes(patch, places, spares)
     members = {}
     for net in {net for connections in new.values() for net in connections.values()}:
         pins = [load[0] for load in netlist.loads.get(net, [])]
@@ -1112,7 +1150,7 @@ def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
     for spare, master in sorted(spares.items()):
         by_master[master].append(spare)
     if mapping is None:
-        mapping = first_choice(new, masters, members, cell_nets, places, by_master, targets)
+        mapping = first_choice(new, masters, members, cell_nets, places, by_master, targets, allowed)
     owner = {spare: name for name, spare in mapping.items()}
 
     # Moves and swaps
@@ -1133,9 +1171,11 @@ def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
             here = mapping[name]
             best = None
             for spare in by_master[masters[name]]:
-                if spare == here:
+                if spare == here or (name in allowed and spare not in allowed[name]):
                     continue
                 other = owner.get(spare)
+                if other in allowed and here not in allowed[other]:
+                    continue
                 nets = set(cell_nets[name]) | (set(cell_nets[other]) if other else set())
                 before = cost(nets)
                 mapping[name] = spare
