@@ -906,6 +906,7 @@ def main():
     masters = set(spares.values())
     patch = build_patch(patched_base, points, cells, reset_nets(patched_base), masters)
     places = read_places(base_def)
+    split = split_fanout(patch, patched_netlist)
     usable = clocked_spares(base_netlist, cells, places, spares)
     mapping, targets = assign_spares(patch, patched_netlist, places, usable)
     buffers, heavy = buffer_long_nets(patch, patched_netlist, places, usable, mapping)
@@ -927,6 +928,9 @@ def main():
             handle.write('\n'.join(report) + '\n')
         raise SystemExit('eco_points: the patched netlist differs from revision B, see %s' % report_file)
 
+    report.append('Base nets over the fanout limit of %d, whose new loads a spare buffer drives: %d' % (FANOUT, len(split)))
+    report.extend('  %s, %d loads, %d moved to the buffer' % entry for entry in split)
+    report.append('')
     report.append('Nets of over %.0f um that a spare buffer drives: %d' % (BUFFER_REACH, len(buffers)))
     report.extend('  %s, %.0f um, %d loads, from %s' % entry for entry in buffers)
     report.append('')
@@ -982,6 +986,29 @@ def drop_spares(netlist):
     if not spares:
         raise SystemExit('eco_points: the base holds no spare cells')
     return spares
+
+
+def split_fanout(patch, netlist):
+    """A base net that the patch gives more loads than the Liberty fanout
+    limit passes its new loads to a spare buffer, whose input is then the
+    net's only new load. Returns the nets that were split."""
+    new_names = {name for name, master, connections, purpose in patch.new_cells}
+    split = []
+    for net in sorted({net for name, master, connections, purpose in patch.new_cells for net in connections.values()}):
+        driver = netlist.driver.get(net)
+        loads = netlist.loads.get(net, [])
+        if driver is None or driver[0] in new_names or len(loads) <= FANOUT:
+            continue
+        moved = [(instance, pin) for instance, pin in loads if instance in new_names]
+        if len(loads) - len(moved) + 1 > FANOUT or len(moved) > FANOUT:
+            raise SystemExit('eco_points: %s has %d loads, and a buffer cannot bring it within %d' % (net, len(loads), FANOUT))
+        copy = patch.net(re.sub(r'\W', '_', net) + '_copy')
+        buffer = 'eco_split_%d_buffer' % len(split)
+        patch.cell('buf_2', buffer, {'A': net, 'X': copy}, 'drives the %d new loads of %s within the fanout limit' % (len(moved), net))
+        for instance, pin in moved:
+            patch.move_load(instance, pin, copy)
+        split.append((net, len(loads), len(moved)))
+    return split
 
 
 def clocked_spares(netlist, cells, places, spares):
