@@ -1,5 +1,5 @@
 # ============================================================================
-# final_rules.tcl : extraction rules of the slow corner
+# final_rules.tcl : slow-corner extraction rules, placement boxes dropped
 # ============================================================================
 
 # The kit's rules give nominal capacitance, and sign-off times the slow
@@ -33,3 +33,16 @@ close $output
 
 set ::env(RCX_RULES) $slow_rules
 puts "final_rules: capacitance x $capacitance_scale in $slow_rules"
+
+# The boxes that held the thread wait counters through placement
+# (flow/thread_regions.tcl) overlap where threads lie close, so the detailed
+# placer left some counter cells outside their own box. They guide placement
+# only and leave the final database.
+foreach region [[ord::get_db_block] getRegions] {
+  if {[string match thread_wait_* [$region getName]]} {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
