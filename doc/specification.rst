@@ -939,6 +939,20 @@ counters in the IO column, and spares of the smallest drive give it about
 on every path (``SETUP_SLACK_MARGIN``). On the paths it could not improve it
 keeps what it found, and the base's worst slack stays about 1.3 ns.
 
+7.7  Thread wait counters
+-------------------------
+
+The longest-wait register compares all twelve wait counters with its next
+value in every cycle, and it stands beside the control's snapshot in the IO
+column. Left free, the placer pulled the four thread counters there with it,
+950 to 1,700 um from the grants that clear them (run place-2), and revision
+B's loss counts, which read bit 0 of a counter, followed them. Each thread's
+counter is therefore held in a box of 200 um around the mean place of the
+thread's other registers in a first global placement, and the block is
+placed again (``flow/thread_regions.tcl``). Where threads lie close the
+boxes overlap, so they guide placement only and are dropped before the
+final database.
+
 8  Power Grid
 =============
 
@@ -981,8 +995,12 @@ with its figure in the run record.
 clock gates of section 6.5 among its sinks. The SRAM clock pins are leaves of
 the register tree, balanced with their capture registers within 100 ps. An
 SRAM whose capture registers are all gated (the sort and histogram memories)
-takes a copy of the ungated leaf nearest in arrival, counting about 0.25 ps
-a micron for the wire to its pin. The tree is sized as follows:
+takes a buffer of drive 4 beside the ungated leaf nearest in arrival,
+counting about 0.5 ps a micron for the wire from there to its pin. The six
+leaves nearest in that estimate are tried, and the one that the timer finds
+closest is kept. Every
+SRAM buffer stands beside the cell whose input net it shares, so that the
+long wire to the macro loads no other leaf. The tree is sized as follows:
 
 * The plan counted about 2,800 sinks. The scan netlist has 5,165 registers
   on clk_px and 11 SRAM clock pins (run route-2), which need five buffer
@@ -1000,9 +1018,11 @@ command's figure and the insertion 1.46 to 1.57 ns (run route-3).
 
 Every clock level above the leaves has double width and spacing, and clock
 nets are routed on Metal3 to Metal5, off the crowded Metal2 of the thread
-and bank-port areas. With the engine's gates the routed register skew is
-169 ps and the insertion 1.44 to 1.61 ns (run gating-1), so the skew target
-is missed by 19 ps.
+and bank-port areas. With the engine's gates the own clock check gives a
+routed register skew of 141 ps and an insertion of 1.43 to 1.57 ns (run
+gating-2). The routed skew moved between 132 and 169 ps with small changes
+of placement or repair, while the tree builder's own estimate stayed near
+80 ps, so it has little margin.
 
 Leaves carry at most 8 sinks, the Liberty fanout limit, and at most 6 in the
 thread and bank-port areas. Every leaf there keeps two free slots under the
@@ -1170,8 +1190,13 @@ ahead of a flop on another leaf missed hold by 16 to 39 ps (run eco-5).
 Where no such place is in reach, the flop joins the nearest leaf within
 100 um that keeps at most 7 sinks, or 8. Only leaves behind the engine's
 phase gate alone are used, since revision B's RTL clocks the loss counts on
-the engine clock (section 6.5), and the stage stops where none is in reach. The points list gives every spare used
-with its new purpose.
+the engine clock (section 6.5), and the stage stops where none is in reach.
+The loss counts therefore take only spare flops within 90 um of such a leaf
+with at most 6 sinks, and within 250 um of their thread's registers, so
+that each count stands beside its thread's lost grant. A base net that the
+guard would load past the fanout limit of 8 passes its new loads to a spare
+buffer. The points list gives every spare used with its new
+purpose.
 
 Only nets whose pins changed are routed again, on Metal2 to Metal5, and a
 net that breaks the antenna rules takes a spare diode (section 7.6). Timing
