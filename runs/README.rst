@@ -64,4 +64,7 @@ place-2         45e0c2f  sign-off slack   +1.379    0.00      +0.058  --        
 place-2         45e0c2f  slack, B         -2.317    --        +0.058  --        --   --          ``place-2.rst``
 corr-1          1ef0b30  sign-off slack   +1.281    0.00      +0.076  --        --   625,455     ``corr-1.rst``
 corr-1          1ef0b30  slack, B         +0.154    0.00      +0.077  --        --   625,455     ``corr-1.rst``
+gating-2        4b482f1  sign-off         +1.299    0.00      +0.030  0         0    627,581     ``gating-2.rst``
+gating-2        4b482f1  sign-off, B      -0.377    -0.737    +0.031  0         0    627,581     ``gating-2.rst``
+gating-1        00ee8f2  sign-off         +1.357    0.00      +0.028  0         0    617,429     ``gating-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================

@@ -160,6 +160,6 @@ of the guard stopped with the patched netlist unequal to revision B's: on
 this netlist synthesis feeds parts of some requests into the priority chain
 past the points that the search picks (bank 1 thread 0's grant, bank 3
 thread 2's blocked term, bank 4's sequencer terms). The search now finds
-those pins (commit d56c42b), and one sequencer register of bank 0 still
-differs, so the stage stops before any edit. Commit f6f8de2 and later change the union table's relink enable after
-this run; the block was not rebuilt with it.
+those pins (commit d56c42b). The base was built again after the union
+table's relink enable changed (commit f6f8de2), and revision B on that base
+is recorded in run gating-2.

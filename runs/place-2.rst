@@ -110,3 +110,15 @@ is an RTL change and was not tried.
 Only the slack and clock checks of the sign-off command were run on the
 trials, not the full sign-off. The ECO stage's spare
 placement, which now decides revision B, was not changed.
+
+5 Fix on the gated base
+=======================
+
+On the gated base a box of 200 um per thread, around the mean place of
+that thread's other registers in a first global placement, holds each
+thread's wait counter, and the block is placed again
+(``flow/thread_regions.tcl``, commit 74eb5be). The longest-wait register
+stays beside the control's snapshot. The base's hop cycle 1 went from
+1.963 to 3.622 ns, and the ECO stage's loss-count spares, which the stage
+now also holds within 250 um of their thread, map beside the threads. The
+figures are in run gating-2.
