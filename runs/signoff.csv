@@ -11,22 +11,22 @@ mru,max_delays_ns,10
 mru,period_ns,10
 mru,power_mw,20.7484
 mru,setup_slack_ns,1.35743
-mru,synth_cells,28687
+mru,synth_cells,29323
 mru,timed_endpoints,25308
 mru,wire_length_um,3.11281e+06
 mru_eco,bench_contention_max_wait,5
 mru_eco,bench_cycles,32839
-mru_eco,cell_area_um2,625455
+mru_eco,cell_area_um2,627581
 mru_eco,cells_added_moved,0
 mru_eco,core_area_um2,3.06572e+06
 mru_eco,die_area_um2,3.17542e+06
-mru_eco,excepted_endpoints,2704
+mru_eco,excepted_endpoints,2718
 mru_eco,exceptions,16
-mru_eco,hold_slack_ns,0.076282
+mru_eco,hold_slack_ns,0.030625
 mru_eco,max_delays_ns,10
 mru_eco,period_ns,10
-mru_eco,power_mw,33.5788
-mru_eco,setup_slack_ns,0.165143
-mru_eco,synth_cells,30382
-mru_eco,timed_endpoints,25336
-mru_eco,wire_length_um,3.1647e+06
+mru_eco,power_mw,20.7829
+mru_eco,setup_slack_ns,-0.37746
+mru_eco,synth_cells,28709
+mru_eco,timed_endpoints,25356
+mru_eco,wire_length_um,3.18868e+06
