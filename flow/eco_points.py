@@ -1181,9 +1181,10 @@ def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
     owner = {spare: name for name, spare in mapping.items()}
 
     # Moves and swaps
+    # Sums in name order, so that ties fall the same way in every run.
     def cost(nets):
         total = 0.0
-        for net in nets:
+        for net in sorted(nets):
             points = [place_of(other, mapping) for other in members[net]]
             points = [point for point in points if point is not None]
             if len(points) > 1:
