@@ -158,9 +158,12 @@ no free spare buffer stood within 100 um of these drivers. The record
 comparison failed because the recorded figures were release 1.2's; they
 were then recorded.
 
-4 Not done
-==========
+4 Later runs
+============
 
-No release run from a clean checkout and no hand-off views of either
-revision were made for these design files. The pass-through stages' distance
-to their pins was not measured.
+Run release-6 repeated this run from a clean checkout with the release
+bars. Its base is byte for byte this run's, and the ECO stage's spare
+assignment, which summed its net costs in hash order here, now sums them in
+name order (commit ffa6a65). Revision B on that mapping misses setup by
+0.432 ns and drives 302.9 fF, in run release-6 and in this working build
+alike. The pass-through stages' distance to their pins was not measured.
