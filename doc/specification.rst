@@ -1146,7 +1146,10 @@ the base that keeps the units apart. The nets are the following:
 
 * each bank's sequencer request and each thread's request at the bank, where
   they enter the priority chain
-* each thread's lost cycle, which its wait counter already counts
+* each thread's lost cycle, which its wait counter already counts; of the
+  nets that carry it in either polarity with room for two more loads, the
+  one driven nearest the mean place of the thread's registers, where the
+  loss count stands
 
 Where synthesis merged a thread's request into a larger gate, the gate's
 input that carries the thread's bank select is masked, together with the
@@ -1195,7 +1198,12 @@ The loss counts therefore take only spare flops within 90 um of such a leaf
 with at most 6 sinks, and within 250 um of their thread's registers, so
 that each count stands beside its thread's lost grant. A base net that the
 guard would load past the fanout limit of 8 passes its new loads to a spare
-buffer. The points list gives every spare used with its new
+buffer. So does a base net that a logic gate of the smallest drive already
+carries over 150 um, through a spare buffer within 60 um of that gate, so
+that the new loads do not slow the base's own paths on the net: each
+thread's lost cycle runs from the grant logic to the wait counter over 375
+to 590 um, and thread 2's nor2_1 took 1.8 ns to drive it with the loss
+count's loads (run rev-b-1). The points list gives every spare used with its new
 purpose.
 
 Only nets whose pins changed are routed again, on Metal2 to Metal5, and a

@@ -28,6 +28,7 @@ SPARE_PREFIX = 'spare_'
 ENGINE_GATE  = 'u_gate_engine.u_cell'
 LEAF_REACH   = 90.0
 THREAD_REACH = 250.0
+TAP_REACH    = 60.0
 
 # Gates that no spare master carries, as spare masters: the first part of
 # each drives a new net that the second part reads.
@@ -339,7 +340,16 @@ def merged_points(base, units, bank, thread):
     return found
 
 
-def find_points(base, units, plain, plain_units, contended, contended_units, report):
+def thread_home(places, thread):
+    """Mean place of a thread's registers other than its wait counter, in um."""
+    points = [place[1:] for name, place in places.items()
+              if name.startswith('u_union_find.g_thread[%d].' % thread) and '$_' in name and '.wait_count' not in name]
+    if not points:
+        raise SystemExit('eco_points: no register of thread %d is placed' % thread)
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+def find_points(base, units, plain, plain_units, contended, contended_units, report, places):
     points = {}
     report.append('Bank ports: nets that feed the priority chain, by requester')
     report.append('(+ carries the request, - its complement; free is the fanout left of 8)')
@@ -405,9 +415,22 @@ def find_points(base, units, plain, plain_units, contended, contended_units, rep
                 break
         if not lost_nets:
             raise SystemExit('eco_points: no net carries the lost cycle of thread %d' % thread)
-        # The loss count loads the lost cycle twice, so the copy with most
-        # free fanout is taken.
-        lost_net = sorted(lost_nets, key=lambda entry: (base.fanout(entry[0]), entry[0]))[0]
+        # The loss count loads the lost cycle twice and stands beside the
+        # thread's registers (thread_homes), so the copy with room for two
+        # loads whose driver is nearest the thread's home is taken, then the
+        # one with most free fanout. A copy driven beside the wait counter
+        # may lie hundreds of um from the thread (run release-6: 0.43 ns).
+        home = thread_home(places, thread)
+
+        def distance(net):
+            driver = base.netlist.driver.get(net)
+            if driver is None or driver[0] not in places:
+                return float('inf')
+            x, y = places[driver[0]][1:]
+            return abs(x - home[0]) + abs(y - home[1])
+
+        roomy = [entry for entry in lost_nets if FANOUT - base.fanout(entry[0]) >= 2] or lost_nets
+        lost_net = sorted(roomy, key=lambda entry: (distance(entry[0]), base.fanout(entry[0]), entry[0]))[0]
         points[('lost', thread)] = lost_net
         report.append('thread %d' % thread)
         report.append('  request     %s' % ', '.join(describe(base, *entry) for entry in request_nets[:4]))
@@ -417,7 +440,8 @@ def find_points(base, units, plain, plain_units, contended, contended_units, rep
             selects.append('%d:%s' % (bank, nets[0][1] + nets[0][0] if nets else 'none'))
         report.append('  bank select %s' % ' '.join(selects))
         report.append('  lost cycle  %s' % ', '.join(describe(base, *entry) for entry in lost_nets[:5]))
-        report.append('  loss count  reads %s' % describe(base, *lost_net))
+        report.append('  loss count  reads %s, driven %.0f um from the thread\'s home at (%.0f, %.0f) um'
+                      % (describe(base, *lost_net), distance(lost_net[0]), home[0], home[1]))
     report.append('')
     return points
 
@@ -899,18 +923,19 @@ def main():
     held = contention_patterns(units_netlist, cells)
     contended = Design(base_netlist, cells, held)
     contended_units = Design(units_netlist, cells, held)
-    points = find_points(base, units, plain, plain_units, contended, contended_units, report)
+    places = read_places(base_def)
+    points = find_points(base, units, plain, plain_units, contended, contended_units, report, places)
 
     patched_netlist = copy.deepcopy(base_netlist)
     patched_base = Design(patched_netlist, cells)
     masters = set(spares.values())
     patch = build_patch(patched_base, points, cells, reset_nets(patched_base), masters)
-    places = read_places(base_def)
     split = split_fanout(patch, patched_netlist)
+    tapped, beside = tap_weak_nets(patch, patched_netlist, places)
     usable = clocked_spares(base_netlist, cells, places, spares)
-    mapping, targets = assign_spares(patch, patched_netlist, places, usable)
+    mapping, targets = assign_spares(patch, patched_netlist, places, usable, beside=beside)
     buffers, heavy = buffer_long_nets(patch, patched_netlist, places, usable, mapping)
-    mapping, targets = assign_spares(patch, patched_netlist, places, usable, mapping, heavy)
+    mapping, targets = assign_spares(patch, patched_netlist, places, usable, mapping, heavy, beside)
     new_units_netlist = netsim.flatten(netsim.read_verilog(new_units_file), 'mru', cells)
     reference = Design(new_units_netlist, cells, held, lazy=True)
     differ, missing, extra = compare(Design(patched_netlist, cells, held, lazy=True), reference)
@@ -930,6 +955,10 @@ def main():
 
     report.append('Base nets over the fanout limit of %d, whose new loads a spare buffer drives: %d' % (FANOUT, len(split)))
     report.extend('  %s, %d loads, %d moved to the buffer' % entry for entry in split)
+    report.append('')
+    report.append('Base nets of over %.0f um on a gate of the smallest drive, whose new loads a spare buffer '
+                  'beside the gate drives: %d' % (BUFFER_REACH, len(tapped)))
+    report.extend('  %s (%s), %.0f um, %d new loads' % entry for entry in tapped)
     report.append('')
     report.append('Nets of over %.0f um that a spare buffer drives: %d' % (BUFFER_REACH, len(buffers)))
     report.extend('  %s, %.0f um, %d loads, from %s' % entry for entry in buffers)
@@ -1009,6 +1038,48 @@ def split_fanout(patch, netlist):
             patch.move_load(instance, pin, copy)
         split.append((net, len(loads), len(moved)))
     return split
+
+
+def tap_weak_nets(patch, netlist, places):
+    """A base net that a logic gate of the smallest drive already carries over
+    BUFFER_REACH passes its new loads to a spare buffer beside that gate,
+    whose input is then the net's only new load. The new loads would
+    otherwise slow the base's own paths on that net: the lost cycle of
+    thread 2, a nor2_1 that carries it 430 um to the wait counter, took
+    1.8 ns with the loss count's loads (run rev-b-1). Returns the nets
+    tapped, and for each buffer the place of the gate that it stands by."""
+    new_names = {name for name, master, connections, purpose in patch.new_cells}
+    tapped = []
+    beside = {}
+    for net in sorted({net for name, master, connections, purpose in patch.new_cells for net in connections.values()}):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] in new_names or driver[0] not in places:
+            continue
+        master = netlist.cells[driver[0]][0]
+        if not re.search(r'_1$', master) or patch.cells[master].sequential:
+            continue
+        loads = netlist.loads.get(net, [])
+        moved = [(instance, pin) for instance, pin in loads if instance in new_names]
+        kept = [instance for instance, pin in loads if instance not in new_names and instance in places]
+        if not moved or not kept:
+            continue
+        points = [places[name][1:] for name in kept + [driver[0]]]
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        span = max(xs) - min(xs) + max(ys) - min(ys)
+        if span <= BUFFER_REACH:
+            continue
+        copy = patch.net(re.sub(r'\W', '_', net) + '_tap')
+        buffer = 'eco_tap_%d_buffer' % len(tapped)
+        patch.cell('buf_2', buffer, {'A': net, 'X': copy},
+                   'drives the %d new loads of %s beside its %s' % (len(moved), net, master.replace('sg13g2_', '')))
+        for instance, pin in moved:
+            patch.move_load(instance, pin, copy)
+        beside[buffer] = places[driver[0]][1:]
+        tapped.append((net, master.replace('sg13g2_', ''), span, len(moved)))
+        print('eco_points: %s on %s %s spans %.0f um; its %d new loads go to %s' % (net, master.replace('sg13g2_', ''),
+              driver[0], span, len(moved), buffer))
+    return tapped, beside
 
 
 def clocked_spares(netlist, cells, places, spares):
@@ -1143,7 +1214,7 @@ def thread_homes(patch, places, spares):
     return allowed
 
 
-def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
+def assign_spares(patch, netlist, places, spares, mapping=None, heavy=(), beside=None):
     """Each new cell takes a free spare of its master. A first choice takes
     pairs of cell and spare shortest first, from the mean place of the cells
     that each new cell connects to. Moves to a free spare and swaps of two
@@ -1156,6 +1227,15 @@ def assign_spares(patch, netlist, places, spares, mapping=None, heavy=()):
     new = {name: connections for name, master, connections, purpose in patch.new_cells}
     masters = {name: master for name, master, connections, purpose in patch.new_cells}
     allowed = thread_homes(patch, places, spares)
+    # A tap buffer takes a spare within TAP_REACH of the gate that it
+    # stands by.
+    for name, (x, y) in sorted((beside or {}).items()):
+        near = {spare for spare, spare_master in spares.items() if spare_master == masters[name]
+                and abs(places[spare][1] - x) + abs(places[spare][2] - y) <= TAP_REACH}
+        if not near:
+            raise SystemExit('eco_points: no free spare %s within %.0f um of (%.0f, %.0f) for %s'
+                             % (masters[name], TAP_REACH, x, y, name))
+        allowed[name] = near
     members = {}
     for net in {net for connections in new.values() for net in connections.values()}:
         pins = [load[0] for load in netlist.loads.get(net, [])]
