@@ -160,9 +160,18 @@ $(GLOBAL): $(CLOCK_TREE) $(ROUTE_FILES)
 
 route: $(ROUTED)
 
-$(ROUTED): $(GLOBAL) flow/decap.tcl
+# After detailed routing, gates of drive 1 loaded near their limit are sized
+# up and only their nets are routed again (flow/route_repair.tcl).
+$(ROUTED): $(GLOBAL) flow/decap.tcl flow/route_repair.tcl flow/parasitics.tcl
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route
+	mkdir -p $(FLOW_OUT)/reports
+	STAGE_DB=$(RESULTS)/5_2_route.odb STAGE_SDC=$(RESULTS)/5_1_grt.sdc REPAIR_THREADS=$(LAYOUT_CORES) \
+	  REPAIR_REPORTS=$(abspath $(FLOW_OUT)/reports) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(call layout_script,flow/route_repair.tcl) > $(FLOW_OUT)/reports/route_repair.log 2>&1 \
+	  || (grep -E '^route_repair|ERROR|Error' $(FLOW_OUT)/reports/route_repair.log | tail -20; rm -f $(RESULTS)/5_2_route.odb; exit 1)
+	grep '^route_repair' $(FLOW_OUT)/reports/route_repair.log
 	$(call save_def,5_2_route)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_def,5_route)

@@ -953,6 +953,29 @@ placed again (``flow/thread_regions.tcl``). Where threads lie close the
 boxes overlap, so they guide placement only and are dropped before the
 final database.
 
+The boxes follow the first placement, and in the gated base the second
+placement moved the threads' registers 300 to 400 um away from them, so
+each thread's lost-cycle gate still drives its counter over 375 to 590 um
+(run rev-b-1). Revision B's ECO stage reads those nets through spare
+buffers beside their gates (section 10). Holding the counters where the
+threads finally stand is not done.
+
+7.8  Load limits on the routes
+------------------------------
+
+A gate of drive 1 may carry 300 fF at the slow corner. The estimates before
+detailed routing miss long nets in the crowded engine by half: one repair
+buffer of drive 1 on a 1,300 um net had 194.9 fF on the global routes and
+read 299.9 fF at sign-off, and 306.7 fF once revision B's route had moved
+the net (run rev-b-1). A wider margin in the repair on the global routes
+sized 45 gates, moved other routes, and took the register skew to 152 ps.
+After detailed routing, ``flow/route_repair.tcl`` therefore extracts the
+routes as sign-off does at the slow corner, sizes every logic gate of drive
+1 loaded over 270 fF (90% of its limit) up to drive 2 with every other cell
+locked, and routes again only the nets of the sized gates. In the gated base
+it sized that one buffer and routed two nets again; the clock tree kept its
+wires and its skew.
+
 8  Power Grid
 =============
 
