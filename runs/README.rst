@@ -69,4 +69,6 @@ gating-2        4b482f1  sign-off, B      -0.377    -0.737    +0.031  0         
 gating-1        00ee8f2  sign-off         +1.357    0.00      +0.028  0         0    617,429     ``gating-1.rst``
 release-6       74f8027  sign-off         +1.299    0.00      +0.030  0         0    627,581     ``release-6.rst``
 release-6       74f8027  sign-off, B      -0.432    -0.829    +0.031  0         0    627,581     ``release-6.rst``
+rev-b-1         8d0ecae  slack, B         +0.137    0.00      +0.030  --        --   --          ``rev-b-1.rst``
+rev-b-1         00169bf  slack, B         +0.142    0.00      +0.030  --        --   --          ``rev-b-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
