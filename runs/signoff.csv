@@ -22,11 +22,11 @@ mru_eco,core_area_um2,3.06572e+06
 mru_eco,die_area_um2,3.17542e+06
 mru_eco,excepted_endpoints,2718
 mru_eco,exceptions,16
-mru_eco,hold_slack_ns,0.030631
+mru_eco,hold_slack_ns,0.030489
 mru_eco,max_delays_ns,10
 mru_eco,period_ns,10
 mru_eco,power_mw,20.7826
-mru_eco,setup_slack_ns,-0.431802
+mru_eco,setup_slack_ns,0.142188
 mru_eco,synth_cells,28709
 mru_eco,timed_endpoints,25356
 mru_eco,wire_length_um,3.18881e+06
