@@ -21,11 +21,24 @@ LIBERTY_slow_1p08V_125C = SLOW_LIB_FILES
 LIBERTY_typ_1p20V_25C   = TYP_LIB_FILES
 LIBERTY_fast_1p32V_m40C = FAST_LIB_FILES
 
-# The platform has one set of extraction rules, and they are nominal, so
-# every corner is extracted with them and the three SPEF files are equal.
-RCX_slow_1p08V_125C    ?= $(call flow_value,RCX_RULES)
-RCX_typ_1p20V_25C      ?= $(call flow_value,RCX_RULES)
-RCX_fast_1p32V_m40C    ?= $(call flow_value,RCX_RULES)
+# The platform has one set of extraction rules, and they are nominal.
+# Sign-off takes their capacitance times 1.12 at the slow corner and times
+# 0.88 at the fast one, so the views' slow and fast parasitics come from
+# copies scaled so (flow/scale_rules.py), as the flow's final extraction
+# does at the slow corner (flow/final_rules.tcl), and the typical ones from
+# the rules as they are. Before release 2.0 every corner took the nominal
+# rules, and revision B's slow view read its worst setup slack 0.5 ns above
+# sign-off's (run release-7).
+KIT_RCX                = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RCX_slow_1p08V_125C   ?= $(VIEWS_WORK)/rcx_slow.rules
+RCX_typ_1p20V_25C     ?= $(KIT_RCX)
+RCX_fast_1p32V_m40C   ?= $(VIEWS_WORK)/rcx_fast.rules
+RCX_SCALE_slow         = 1.12
+RCX_SCALE_fast         = 0.88
+
+$(VIEWS_WORK)/rcx_%.rules: flow/scale_rules.py
+	mkdir -p $(@D)
+	python3 flow/scale_rules.py $(KIT_RCX) $(RCX_SCALE_$*) $@
 
 # Constraints are written at the slow corner, and the IR drop is taken at
 # the typical corner, where the sign-off command takes power.
@@ -78,7 +91,9 @@ $(VIEWS_OUT)/mru.lef $(VIEWS_OUT)/mru.v $(VIEWS_OUT)/mru_power.v &: $(VIEWS_DB) 
 # Parasitics
 # ----------------------------------------------------------------------------
 
-$(VIEWS_OUT)/mru_%.spef: $(VIEWS_DB) flow/views_extract.tcl
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(VIEWS_OUT)/mru_$(corner).spef: $(RCX_$(corner))))
+
+$(VIEWS_OUT)/mru_%.spef: $(VIEWS_DB) flow/views_extract.tcl flow/parasitics.tcl
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_DB=$(VIEWS_DB) RCX_RULES=$(RCX_$*) SPEF_OUT=$@ \
 	  $(call views_session,flow/views_extract.tcl,$(VIEWS_WORK)/extract_$*.log)
