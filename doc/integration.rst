@@ -12,9 +12,10 @@ MRU Integration Notes
 
 The MRU is a hard block of one flat level (``mru``) in IHP SG13G2, with a die
 of 2,176.32 x 1,459.08 um that was fixed at RTL freeze. It contains ten SRAM
-macros and 37,906 placed standard cells, which include 728 spare cells and
-the 276 tie cells of their inputs, by the sign-off command's count on the
-routed database of run spares-1. It is closed at 100 MHz at the slow corner.
+macros and 38,254 placed standard cells, by the sign-off command's count on
+the routed database of run release-7. They include 736 spare cells and the
+255 tie cells of their inputs, as the spare placement of the same run
+reports them. It is closed at 100 MHz at the slow corner.
 The ISP's 137-bit write bus to the frame-buffer controller crosses the block
 from west to east through two register stages. Signals use Metal1 to Metal5,
 and TopMetal1 and TopMetal2 carry the block's power grid, so the chip routes
@@ -29,7 +30,7 @@ both. Its clock tree differs only in the eight spare flops of its loss
 counts, which join existing register leaves. The sign-off command's frozen
 check of revision B, which includes ``base_layers`` along with the ports,
 pins, pin order, outline and clock tree (the spare flops excepted), passed
-(run spares-1). Revision B also adds the read-only
+(run release-7). Revision B also adds the read-only
 REVISION register at offset 0x20, which reads 1 on revision B and 0 on the
 base, so software can tell which revision it runs on (MRU Interface
 Specification, section 4.2).
@@ -100,23 +101,23 @@ The mean clock arrival at the registers, which the chip uses to balance the
 neighbours against the block, is given below for each corner and revision.
 It is the mean arrival that the sign-off command reports for each clock,
 against which it also measures the port skew, on the routed databases of
-run spares-1. The timing views carry the same tree as clock tree paths.
+run release-7. The timing views carry the same tree as clock tree paths.
 
 ===================  ==========  ==========  ============  ============
 Corner               clk_px,     clk_cfg,    clk_px,       clk_cfg,
                      base        base        revision B    revision B
 ===================  ==========  ==========  ============  ============
-slow, 1.08 V, 125 C  1.582 ns    0.357 ns    1.583 ns      0.357 ns
-typ, 1.20 V, 25 C    0.997 ns    0.222 ns    0.998 ns      0.222 ns
-fast, 1.32 V, -40 C  0.665 ns    0.147 ns    0.666 ns      0.147 ns
+slow, 1.08 V, 125 C  1.546 ns    0.339 ns    1.547 ns      0.339 ns
+typ, 1.20 V, 25 C    1.005 ns    0.216 ns    1.005 ns      0.216 ns
+fast, 1.32 V, -40 C  0.701 ns    0.147 ns    0.701 ns      0.147 ns
 ===================  ==========  ==========  ============  ============
 
-At the slow corner every ``clk_px`` port register lies within 88 ps of that
-mean on the base and within 87 ps on revision B, by the sign-off command's
-port skew (run spares-1). The mean ``clk_px`` arrival of revision B is
-1.5 ps later than that of the base at the slow corner and less than 1 ps
+At the slow corner every ``clk_px`` port register lies within 104 ps of that
+mean on the base and within 103 ps on revision B, by the sign-off command's
+port skew (run release-7). The mean ``clk_px`` arrival of revision B is
+0.6 ps later than that of the base at the slow corner and less than 0.4 ps
 later at the others, and its ``clk_cfg`` arrival differs by less than 1 ps
-(run spares-1).
+(run release-7).
 
 4  Pass-Through
 ===============
@@ -150,47 +151,48 @@ all                           both      shift  20 ns        20 ns
 The chip must meet the same figures from its side. The time that these
 budgets leave inside the block is derived in the MRU Specification, section
 9.2. It is compared below with the worst slack of each interface in the
-timing reports of the base revision's views (run spares-1), with setup at the
+timing reports of the base revision's views (run release-7), with setup at the
 slow corner and hold at the fast corner in functional mode.
 
 ==============================  =======  ===========  ==============  ==============
 Interface                       Budget   Left inside  Setup, slow     Hold, fast
 ==============================  =======  ===========  ==============  ==============
-ROI stream in                   4.5 ns   5.2 ns       2.523 ns        0.095 ns
-``roi_ready`` out               4.5 ns   5.2 ns       3.710 ns        0.388 ns
-``res_ready`` in                4.0 ns   5.7 ns       3.141 ns        0.133 ns
-Result stream out               4.0 ns   5.7 ns       4.744 ns        0.151 ns
-Pass-through in                 5.5 ns   4.2 ns       3.074 ns        0.102 ns
-Pass-through out                5.0 ns   4.7 ns       3.813 ns        0.110 ns
-Register port in                12 ns    12.7 ns      9.611 ns        0.133 ns
-Register port and irq out       12 ns    12.7 ns      11.445 ns       0.127 ns
-Reset inputs (max delay)        10 ns    10 ns        9.179 ns        none
+ROI stream in                   4.5 ns   5.2 ns       2.737 ns        0.101 ns
+``roi_ready`` out               4.5 ns   5.2 ns       3.860 ns        0.281 ns
+``res_ready`` in                4.0 ns   5.7 ns       2.835 ns        0.148 ns
+Result stream out               4.0 ns   5.7 ns       4.762 ns        0.159 ns
+Pass-through in                 5.5 ns   4.2 ns       3.175 ns        0.104 ns
+Pass-through out                5.0 ns   4.7 ns       3.750 ns        0.139 ns
+Register port in                12 ns    12.7 ns      10.036 ns       0.127 ns
+Register port and irq out       12 ns    12.7 ns      11.479 ns       0.134 ns
+Reset inputs (max delay)        10 ns    10 ns        8.904 ns        none
 ==============================  =======  ===========  ==============  ==============
 
-In shift mode the worst port setup slack of the base is 26.61 ns at the slow
-corner and the worst port hold slack 0.095 ns at the fast corner (run
-spares-1).
+In shift mode the worst port setup slack of the base, the reset inputs
+aside, is 26.835 ns at the slow corner and the worst port hold slack
+0.101 ns at the fast corner (run release-7).
 
 Revision B has the same budgets. Its port slack is given below, from the
-timing reports of its views (run spares-1), read as for the base.
+timing reports of its views (run release-7), read as for the base.
 
 ==============================  ==============  ==============
 Interface                       Setup, slow     Hold, fast
 ==============================  ==============  ==============
-ROI stream in                   2.521 ns        0.095 ns
-``roi_ready`` out               3.711 ns        0.375 ns
-``res_ready`` in                3.140 ns        0.133 ns
-Result stream out               4.745 ns        0.143 ns
-Pass-through in                 3.073 ns        0.103 ns
-Pass-through out                3.811 ns        0.131 ns
-Register port in                9.507 ns        0.133 ns
-Register port and irq out       11.445 ns       0.127 ns
-Reset inputs (maximum delay)    9.179 ns        --
+ROI stream in                   2.735 ns        0.101 ns
+``roi_ready`` out               3.861 ns        0.276 ns
+``res_ready`` in                2.834 ns        0.148 ns
+Result stream out               4.763 ns        0.154 ns
+Pass-through in                 3.173 ns        0.104 ns
+Pass-through out                3.750 ns        0.134 ns
+Register port in                9.905 ns        0.127 ns
+Register port and irq out       11.479 ns       0.134 ns
+Reset inputs (maximum delay)    8.904 ns        --
 ==============================  ==============  ==============
 
-Revision B's shift-mode port slack was not read separately. The sign-off
-command's timing of revision B, which covers both modes, passed (run
-spares-1).
+In shift mode the worst port setup slack of revision B, the reset inputs
+aside, is 26.834 ns at the slow corner and the worst port hold slack
+0.101 ns at the fast corner (run release-7). The sign-off command's timing
+of revision B, which covers both modes, passed (run release-7).
 
 6  Power
 ========
@@ -205,25 +207,25 @@ grid and the block grid, since their drops add. The block's grid is held to
 to those pins within 1% (10.8 mV).
 
 The drop inside the block is compared with that share below. The sign-off
-command measured it on both revisions in run spares-1 at the typical corner,
+command measured it on both revisions in run release-7 at the typical corner,
 with the activity of the reference workload and each TopMetal2 strap fed at
 both ends.
 
 =====  ============  =================  =================  ===============
 Rail   Block share   Base               Revision B         Share taken
 =====  ============  =================  =================  ===============
-VDD    21.6 mV       1.42 mV (0.12%)    1.42 mV (0.12%)    7%
-VSS    21.6 mV       1.40 mV (0.12%)    1.40 mV (0.12%)    6%
+VDD    21.6 mV       0.826 mV (0.07%)   0.828 mV (0.07%)   4%
+VSS    21.6 mV       0.907 mV (0.08%)   0.912 mV (0.08%)   4%
 =====  ============  =================  =================  ===============
 
 The IR-drop report of the views feeds the straps at the same points but
 takes the default activity of 0.1 transitions per clock period on every
-input. On the base it gives 64.4 mW, 1.9 times the workload's power, and a
-worst drop of 4.24 mV on ``VDD`` and 4.17 mV on ``VSS``, 20% of the block
-share (run spares-1; run views-1 gave 78.1 mW and 4.96 mV on an earlier
-database). On revision B it gives 64.7 mW and a worst drop of 4.31 mV on
-``VDD`` and 4.19 mV on ``VSS``, also 20% of the block share (run
-spares-1).
+input. On the base it gives 66.6 mW, 3.2 times the workload's power, and a
+worst drop of 5.05 mV on ``VDD`` and 4.99 mV on ``VSS``, 23% of the block
+share (run release-7; run views-1 gave 78.1 mW and 4.96 mV on an earlier
+database). On revision B it gives 66.9 mW and a worst drop of 5.13 mV on
+``VDD`` and 5.06 mV on ``VSS``, 24% of the block share (run
+release-7).
 
 6.2  Workload power
 -------------------
@@ -231,22 +233,22 @@ spares-1).
 The power of the reference workload run is given below for both revisions.
 On the base the run takes 332.2 us at 10 ns and holds one job on a 64 x 64
 ROI of 32,853 cycles. On revision B it takes 332.1 us, with a job of 32,839
-cycles. The sign-off command computed the power in run spares-1 at the
+cycles. The sign-off command computed the power in run release-7 at the
 typical corner in functional mode, from the activity of each revision's
 testbench run. That run has no cell delays, so glitch power is left out.
 
 =====================  ==========  ============
 Group                  Base        Revision B
 =====================  ==========  ============
-Clock tree             7.08 mW     7.10 mW
-Registers              16.08 mW    16.11 mW
-Combinational logic    2.64 mW     2.66 mW
+Clock tree             3.36 mW     3.37 mW
+Registers              7.07 mW     7.08 mW
+Combinational logic    2.61 mW     2.62 mW
 SRAM macros            7.71 mW     7.71 mW
-Total                  33.51 mW    33.58 mW
+Total                  20.74 mW    20.78 mW
 =====================  ==========  ============
 
-Of each total, 0.01 mW is leakage. The whole run takes 11.13 uJ on the base
-and 11.15 uJ on revision B (run spares-1).
+Of each total, 0.01 mW is leakage. The whole run takes 6.89 uJ on the base
+and 6.90 uJ on revision B (run release-7).
 
 7  Hand-Off Views
 =================
@@ -270,7 +272,7 @@ Revision B  ``build/eco/flow/6_final.odb``                    ``make views-eco``
 
 ``make views-eco`` stops with a message while revision B's folder does not
 exist, and ``make views-eco-check`` reads that folder back. The views of
-release 1.2 were built and read back in run spares-1 for both revisions,
+release 2.0 were built and read back in run release-7 for both revisions,
 from the routed base database and from revision B's ECO database of the same
 build.
 
@@ -312,40 +314,36 @@ arcs in the models.
 
 The models hold the block's clock tree as clock tree paths, so the chip must
 time them with propagated clocks. An ideal clock takes the insertion delay
-out of every arc. The read-back of the base's models in run spares-1 gave
-the figures below, at a transition of 0.1 ns on the inputs and 10 fF on the
-output. The negative setup times mean that data may arrive after the clock
-edge at the pin, because the block's own clock tree delays the capture.
+out of every arc. The read-back of release 2.0's base models in run
+release-7 gave the figures below, at a transition of 0.1 ns on the inputs
+and 10 fF on the output. The negative setup times mean that data may arrive
+after the clock edge at the pin, because the block's own clock tree delays
+the capture.
 
 =========  ==============================  =======================
 Corner     ``clk_px`` to ``res_data[0]``   ``roi_data[0]`` setup
 =========  ==============================  =======================
-slow       2.065 ns                        -0.491 ns
-typical    1.326 ns                        -0.341 ns
-fast       0.893 ns                        -0.260 ns
+slow       2.159 ns                        -0.644 ns
+typical    1.350 ns                        -0.405 ns
+fast       0.893 ns                        -0.285 ns
 =========  ==============================  =======================
 
-With an ideal clock the slow model of run views-1 gave 0.49 ns from ``clk_px`` to
-``res_data[0]``. Revision B's models (run spares-1) give the same figures,
-apart from a ``roi_data[0]`` setup of -0.342 ns at the typical corner.
+Revision B's models give the same figures within 1 ps (run release-7).
 
-The platform has one set of extraction rules, which are nominal, so the three
-SPEF files are extracted with them and are equal. The sign-off command
-scales their capacitance by 1.12 for the slow corner and by 0.88 for the
-fast corner. In the timing reports of the base's views (run spares-1), the
-worst hold slack at the fast corner is 0.095 ns, 19 ps above the sign-off
-figure, as the nominal capacitance leads one to expect. The worst setup
-slack at the slow corner is 1.267 ns, 14 ps below the sign-off figure, on
-the same path from the sort memory's read data. On that path the capture
-clock arrives 122 ps earlier in the views than in the sign-off report, and
-the data only 109 ps earlier.
-
-On revision B the views give a worst setup slack of 0.727 ns at the slow
-corner, 0.56 ns above the sign-off figure of 0.165 ns, on the guard's path
-from thread 3's address to its wait counter. The sign-off command prices the
-long nets of that path higher, so the views overstate revision B's setup
-margin. Revision B's worst hold slack in the views is 0.095 ns at the fast
-corner, 19 ps above the sign-off figure (run spares-1).
+The platform has one set of extraction rules, which are nominal. The
+sign-off command scales their capacitance by 1.12 for the slow corner and
+by 0.88 for the fast corner, and takes the technology LEF's via resistance.
+The views do the same since release 2.0: the slow and fast SPEF files are
+extracted with copies of the rules scaled so (``flow/scale_rules.py``), the
+typical one with the rules as they are. In the timing reports of the views
+of run release-7, the worst setup slack at the slow corner is 1.280 ns in
+the base (sign-off 1.299 ns) and 0.194 ns in revision B (sign-off 0.142
+ns). Before, with the nominal rules at every corner, revision B's views
+read 0.667 ns there, 0.5 ns above sign-off, on the guard's long nets. The
+worst hold slack of the views at the fast corner is 0.070 ns in the base
+and 0.073 ns in revision B, into the node banks' data inputs; the sign-off
+command's 0.030 ns is a path into the pass-through's output stage that the
+views' functional report does not list.
 
 The written SDC files refer the port budgets to one register clock pin of
 each clock (``-reference_pin``), chosen at the slow corner, and can be read

@@ -71,4 +71,6 @@ release-6       74f8027  sign-off         +1.299    0.00      +0.030  0         
 release-6       74f8027  sign-off, B      -0.432    -0.829    +0.031  0         0    627,581     ``release-6.rst``
 rev-b-1         8d0ecae  slack, B         +0.137    0.00      +0.030  --        --   --          ``rev-b-1.rst``
 rev-b-1         00169bf  slack, B         +0.142    0.00      +0.030  --        --   --          ``rev-b-1.rst``
+release-7       00169bf  sign-off         +1.299    0.00      +0.030  0         0    627,583     ``release-7.rst``
+release-7       00169bf  sign-off, B      +0.142    0.00      +0.030  0         0    627,583     ``release-7.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
