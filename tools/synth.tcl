@@ -66,7 +66,7 @@ if {$units eq "units"} {
     mru_resolve mru_output mru_regs mru_ctrl mru_passthru
   }
 }
-read_sdc -read_dir /opt/signoff constraints/mru_func.sdc
+read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -11,7 +11,7 @@ EQCHECK = eqcheck
 # ----------------------------------------------------------------------------
 
 # $(call synthesize,OUT_DIR,NUM_THREADS,FILE_LIST)
-synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3)
+synthesize = FUNC_SDC=$(FUNC_SDC) $(GATESYN) tools/synth.tcl $(1) $(2) $(3)
 
 # $(call count_cells,NETLIST,REPORT)
 count_cells = $(GATESYN) counts --top mru \
