@@ -110,7 +110,7 @@ signoff-eco: $(FINAL_GDS)
 path-groups: $(FINAL_GDS)
 	mkdir -p $(FLOW_OUT)/reports
 	for corner in slow fast; do \
-	  ROUTED_DEF=$(RESULTS)/6_final.def ROUTED_SPEF=$(RESULTS)/6_final.spef CORNER=$$corner \
+	  ROUTED_DEF=$(RESULTS)/6_final.def ROUTED_SPEF=$(RESULTS)/6_final.spef CORNER=$$corner FUNC_SDC=$(FUNC_SDC) \
 	    openroad -no_init -exit scripts/path_groups.tcl > $(FLOW_OUT)/reports/path_groups_$$corner.log 2>&1 \
 	    || (grep -E 'FAIL|Error' $(FLOW_OUT)/reports/path_groups_$$corner.log; exit 1); \
 	  grep -E '^path_groups' $(FLOW_OUT)/reports/path_groups_$$corner.log; \

@@ -7,6 +7,7 @@ include tools/tools.mk
 NUM_THREADS  ?= 4
 RTL_LIST     ?= rtl/files.f
 FUNC_SDC     ?= constraints/mru_func.sdc
+FLOW_CONFIG  ?= flow/config.mk
 FLOW_OUT     ?= build/flow
 LAYOUT_CORES  = 8
 
@@ -17,14 +18,14 @@ RESULTS       = $(ORFS_WORK)/results/ihp-sg13g2/mru/base
 LOGS          = $(ORFS_WORK)/logs/ihp-sg13g2/mru/base
 PLACED        = $(FLOW_OUT)/placed.def
 
-FLOORPLAN_FILES = flow/config.mk flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/pin_order.tsv \
+FLOORPLAN_FILES = flow/config.mk $(FLOW_CONFIG) flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/pin_order.tsv \
                   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/keepouts.tcl
 PLACE_FILES     = flow/pre_place.tcl flow/post_place.tcl flow/regions.tcl flow/thread_regions.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/reserve.tcl flow/report_place.tcl flow/picture.tcl
 
 # The netlist comes from synthesis, so the stock flow's own synthesis outputs
 # are marked old and never rebuilt.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -77,7 +78,7 @@ $(PLACED): $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
 	$(call save_def,3_place)
 	cp $(RESULTS)/3_place.def $@
 	mkdir -p $(FLOW_OUT)/reports
-	STAGE_DB=$(RESULTS)/3_place.odb REPORT_DIR=$(FLOW_OUT)/reports \
+	STAGE_DB=$(RESULTS)/3_place.odb REPORT_DIR=$(FLOW_OUT)/reports FUNC_SDC=$(FUNC_SDC) \
 	  $(call layout_script,flow/report_place.tcl) > $(FLOW_OUT)/reports/report_place.log 2>&1 \
 	  || (tail -20 $(FLOW_OUT)/reports/report_place.log; exit 1)
 	PICTURE_DEF=$(abspath $@) PICTURE_PNG=$(abspath $(FLOW_OUT)/placed.png) QT_QPA_PLATFORM=offscreen \
@@ -93,7 +94,7 @@ check-floorplan: $(PLACED)
 	grep -E '^(core|bank|passthru|scan|check_floorplan)' $(FLOW_OUT)/check_floorplan.log
 
 early: $(PLACED)
-	signoff run signoff/mru.toml --early $(PLACED)
+	signoff run $(CONFIG) --early $(PLACED)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -216,7 +217,7 @@ clock-report: $(ROUTED)
 # ----------------------------------------------------------------------------
 
 signoff-run: $(FINAL_GDS)
-	signoff run signoff/mru.toml
+	signoff run $(CONFIG)
 
 # ----------------------------------------------------------------------------
 # Cells that drive nothing

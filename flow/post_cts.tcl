@@ -127,6 +127,31 @@ proc gate_above {net} {
   return ""
 }
 
+# Clock buffers of every level under clk_px with no clock gate above them
+proc ungated_buffers {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set root [input_net $inst]
+    for {set depth 0} {$depth < 32 && $root ne "NULL" && ![llength [$root getBTerms]]} {incr depth} {
+      set above [$root getFirstOutput]
+      set root [expr {$above eq "NULL" || [string match *gcp* [[[$above getInst] getMaster] getName]] ? "NULL" : [input_net [$above getInst]]}]
+    }
+    if {$root ne "NULL" && [[lindex [$root getBTerms] 0] getName] eq "clk_px"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# SRAM_CLOCK_LEAD lists macro masters whose clock must arrive that many ns
+# ahead of their capture registers, for a read that takes more than the
+# period (the 125 MHz grade's sort memory).
+set sram_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : {}}]
 set sram_reach [expr {round(500.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set hung 0
 foreach macro [$block getInsts] {
@@ -150,7 +175,8 @@ foreach macro [$block getInsts] {
   set source ""
   set master ""
   set beside ""
-  foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $leaves] {
+  set lead [expr {[dict exists $sram_lead [[$macro getMaster] getName]] ? [dict get $sram_lead [[$macro getMaster] getName]] : 0.0}]
+  foreach {name count} [expr {$lead > 0.0 ? {} : [lsort -integer -decreasing -stride 2 -index 1 $leaves]}] {
     set leaf [$block findInst $name]
     set net [input_net $leaf]
     if {$net ne "NULL" && [sink_count $net] < 8 && [ungated $net]} {
@@ -166,10 +192,10 @@ foreach macro [$block getInsts] {
   # turn, and the one that the timer finds closest is kept.
   if {$source eq ""} {
     set times [lmap register $registers { clock_arrival [$register findITerm CLK] }]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $lead}]
     set box [[lindex $pins 0] getBBox]
     set candidates {}
-    foreach leaf [ungated_leaves] {
+    foreach leaf [expr {$lead > 0.0 ? [ungated_buffers] : [ungated_leaves]}] {
       set net [input_net $leaf]
       if {[sink_count $net] >= 8} continue
       lassign [$leaf getLocation] x y
@@ -238,6 +264,12 @@ foreach macro [$block getInsts] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "post_cts: [$macro getName] clocked by [$buffer getName] beside $beside"
+  if {$lead > 0.0} {
+    estimate_parasitics -placement
+    set times [lmap register $registers { clock_arrival [$register findITerm CLK] }]
+    puts [format "post_cts: %s clock %.3f ns, capture registers %.3f ns, lead %.2f ns planned" [$macro getName] \
+      [clock_arrival [lindex $pins 0]] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $lead]
+  }
   incr hung
 }
 

@@ -22,7 +22,7 @@ read_def $::env(ROUTED_DEF)
 read_spef $::env(ROUTED_SPEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/mru_func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/mru_func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
