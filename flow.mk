@@ -197,20 +197,31 @@ picture: $(FINAL_GDS)
 # Clock tree and layer checks of the routed block
 # ----------------------------------------------------------------------------
 
-clock-report: $(ROUTED)
+# The clock scripts extract the routed wires with the slow copy of the kit's
+# rules that the views take (views.mk), as the sign-off command's slow
+# corner reads them.
+CLOCK_TARGETS ?= flow/clock_targets.tcl
+CLOCK_RULES    = $(FLOW_OUT)/reports/rcx_slow.rules
+
+$(CLOCK_RULES): flow/scale_rules.py
+	mkdir -p $(@D)
+	python3 flow/scale_rules.py $(KIT_RCX) $(RCX_SCALE_slow) $@
+
+# A miss of the clock check still lets the groups and the layer check run.
+clock-report: $(ROUTED) $(CLOCK_RULES) $(CLOCK_TARGETS)
 	mkdir -p $(FLOW_OUT)/reports
-	ROUTED_DEF=$(ROUTED) openroad -no_init -exit scripts/check_clock_tree.tcl \
-	  > $(FLOW_OUT)/reports/check_clock_tree.log 2>&1 \
-	  || (grep -E 'FAIL|Error' $(FLOW_OUT)/reports/check_clock_tree.log; exit 1)
-	grep -E '^(clock|leaf|sram|slots|check_clock_tree)' $(FLOW_OUT)/reports/check_clock_tree.log
-	ROUTED_DEF=$(ROUTED) openroad -no_init -exit scripts/clock_groups.tcl \
+	status=0; \
+	ROUTED_DEF=$(ROUTED) RCX_RULES=$(CLOCK_RULES) FUNC_SDC=$(FUNC_SDC) CLOCK_TARGETS=$(CLOCK_TARGETS) \
+	  openroad -no_init -exit scripts/check_clock_tree.tcl > $(FLOW_OUT)/reports/check_clock_tree.log 2>&1 || status=1; \
+	grep -E '^(clock|leaf|sram|slots|check_clock_tree|FAIL)|Error' $(FLOW_OUT)/reports/check_clock_tree.log; \
+	ROUTED_DEF=$(ROUTED) RCX_RULES=$(CLOCK_RULES) FUNC_SDC=$(FUNC_SDC) openroad -no_init -exit scripts/clock_groups.tcl \
 	  > $(FLOW_OUT)/reports/clock_groups.log 2>&1 \
-	  || (tail -20 $(FLOW_OUT)/reports/clock_groups.log; exit 1)
-	grep -E '^(clock_groups|group)' $(FLOW_OUT)/reports/clock_groups.log
+	  || { tail -20 $(FLOW_OUT)/reports/clock_groups.log; status=1; }; \
+	grep -E '^(clock_groups|group)' $(FLOW_OUT)/reports/clock_groups.log; \
 	ROUTED_DEF=$(ROUTED) openroad -no_init -exit scripts/check_macro_layers.tcl \
-	  > $(FLOW_OUT)/reports/check_macro_layers.log 2>&1 \
-	  || (grep -E 'FAIL|Error' $(FLOW_OUT)/reports/check_macro_layers.log; exit 1)
-	grep -E '^check_macro_layers' $(FLOW_OUT)/reports/check_macro_layers.log
+	  > $(FLOW_OUT)/reports/check_macro_layers.log 2>&1 || status=1; \
+	grep -E '^(check_macro_layers|FAIL)|Error' $(FLOW_OUT)/reports/check_macro_layers.log; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Sign-off of the final block

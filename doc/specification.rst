@@ -1041,11 +1041,47 @@ command's figure and the insertion 1.46 to 1.57 ns (run route-3).
 
 Every clock level above the leaves has double width and spacing, and clock
 nets are routed on Metal3 to Metal5, off the crowded Metal2 of the thread
-and bank-port areas. With the engine's gates the own clock check gives a
-routed register skew of 141 ps and an insertion of 1.43 to 1.57 ns (run
-gating-2). The routed skew moved between 132 and 169 ps with small changes
-of placement or repair, while the tree builder's own estimate stayed near
-80 ps, so it has little margin.
+and bank-port areas. On the kit's nominal extraction the routed skew moved
+between 132 and 169 ps with small changes of placement or repair, while the
+tree builder's own estimate stayed near 80 ps, so it has little margin.
+
+The own clock check extracts the routed wires as the sign-off command's
+slow corner does, with the kit's capacitance times 1.12 and the technology
+LEF's via resistance. It takes each register's arrival midway between its
+early and late times, as the sign-off command does, and judges the SRAM
+clock pins apart from the register skew. On release 2.0's base it reads
+the sign-off command's figures (run skew-4):
+
+==========================================  =================  =============
+Figure (release 2.0 base)                   Measured           Target
+==========================================  =================  =============
+clk_px insertion                            1.476 to 1.650 ns  1.7 ns
+clk_px register skew                        173 ps             150 ps
+Register skew without pass-through stages   146 ps             --
+SRAM clock pin offsets                      -39 to +52 ps      within 100 ps
+==========================================  =================  =============
+
+The register skew target is missed by 23 ps. The latest registers are the
+pass-through's output stage at the east edge, at the end of the longest
+trunk.
+
+Before run skew-4 the check extracted with the kit's nominal rules and read
+141 ps on the same layout. The differences from the sign-off command's
+173 ps contribute as follows, each added to the row above:
+
+==========================================  ==========  ==========
+Difference (release-7 layout)               Skew        Change
+==========================================  ==========  ==========
+Own check, nominal rules                    141 ps      --
+Technology LEF's via resistance             141 ps      0
+Capacitance times 1.12                      173 ps      +32 ps
+SRAM clock pins counted in the skew         173 ps      0
+==========================================  ==========  ==========
+
+The extraction scale therefore makes the whole difference. The sign-off
+command also leaves the SRAM clock pins out and takes the mean of early and
+late arrival, in which the 5% derates cancel. The late arrival alone would
+read 182 ps.
 
 Leaves carry at most 8 sinks, the Liberty fanout limit, and at most 6 in the
 thread and bank-port areas. Every leaf there keeps two free slots under the

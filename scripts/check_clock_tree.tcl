@@ -3,18 +3,24 @@
 # ============================================================================
 #
 # ROUTED_DEF=build/flow/orfs/results/ihp-sg13g2/mru/base/5_route.def \
+# RCX_RULES=build/flow/reports/rcx_slow.rules \
 #   openroad -no_init -exit scripts/check_clock_tree.tcl
+#
+# FUNC_SDC and CLOCK_TARGETS name other constraints and targets.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sdc      [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/mru_func.sdc"}]
+set targets  [expr {[info exists ::env(CLOCK_TARGETS)] ? $::env(CLOCK_TARGETS) : "flow/clock_targets.tcl"}]
 
-# Targets of the clock plan (ns, um, sinks)
-set max_insertion    1.70
-set max_skew         0.150
-set max_sram_offset  0.100
-set max_leaf         8
-set max_leaf_ported  6
-set slot_reach       100.0
+# Targets
+source $targets
+foreach name {max_insertion max_skew max_leaf max_leaf_ported slot_reach sram_window} {
+  if {![info exists $name]} {
+    error "check_clock_tree: $targets sets no $name"
+  }
+}
+puts "clock targets $targets: insertion [format %.2f $max_insertion] ns, register skew [format %.0f [expr {1000 * $max_skew}]] ps"
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -26,7 +32,7 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 read_def $::env(ROUTED_DEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/mru_func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -39,14 +45,24 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+
+# The wires are extracted as the sign-off command's slow corner reads them,
+# with the slow copy of the kit's rules (capacitance times 1.12) and the
+# technology LEF's via resistance. On the nominal rules the register skew of
+# run release-7 read 141 ps against the sign-off command's 173 ps.
 if {$routed} {
+  if {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)]} {
+    error "check_clock_tree: RCX_RULES names no readable slow-corner rules"
+  }
+  source [file join [file dirname [info script]] .. flow parasitics.tcl]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file tempfile spef_path .spef]
   close $spef
   write_spef $spef_path
   read_spef $spef_path
   file delete $spef_path
+  puts "clock extraction: $::env(RCX_RULES), constraints $sdc"
 } else {
   puts "note: the DEF holds no wires, so they are estimated from placement"
   estimate_parasitics -placement
@@ -62,6 +78,8 @@ proc fault {text} {
 }
 
 # Arrival of a rising clock edge, midway between its early and late times.
+# The 5% derates then cancel, and on run release-7 every register's figure
+# equalled the sign-off command's own arrival for it.
 proc arrival {pin} {
   set late  [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
@@ -189,6 +207,21 @@ foreach clock {clk_px clk_cfg} {
     $clock [llength $times] $earliest $latest [expr {1000 * $skew}]]
   puts "clock $clock: earliest $first, latest $last"
   if {$clock ne "clk_px"} continue
+  set sram_times {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+      if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
+      set time [arrival [get_pins [pin_name $iterm]]]
+      if {$time ne ""} {
+        lappend sram_times $time
+      }
+    }
+  }
+  set all_times [lsort -real [concat [lmap entry $times { lindex $entry 0 }] $sram_times]]
+  puts [format "clock clk_px: with %d SRAM clock pins, insertion %.3f to %.3f ns, spread %.0f ps (not judged)" \
+    [llength $sram_times] [lindex $all_times 0] [lindex $all_times end] \
+    [expr {1000 * ([lindex $all_times end] - [lindex $all_times 0])}]]
   if {$latest > $max_insertion} {
     fault [format "clk_px insertion delay %.3f ns is over %.2f ns" $latest $max_insertion]
   }
@@ -277,7 +310,15 @@ if {![llength $xs]} {
   set widen [expr {150.0 * $dbu}]
   set box [list [expr {[lindex $xs $low] - $widen}] [expr {[lindex $ys $low] - $widen}] \
                 [expr {[lindex $xs $high] + $widen}] [expr {[lindex $ys $high] + $widen}]]
+  set spare_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend spare_flops [centre $inst]
+    }
+  }
+  set reach [expr {$slot_reach * $dbu}]
   set free 0
+  set reachable 0
   dict for {name net} $leaves {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [clock_root $net] ne "clk_px" || [gates_above $net] ne [list $engine_gate]} continue
@@ -286,11 +327,22 @@ if {![llength $xs]} {
     if {$leaf_x < $x1 || $leaf_x > $x2 || $leaf_y < $y1 || $leaf_y > $y2} continue
     set sinks [llength [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]]
     incr free [expr {max(0, $max_leaf - $sinks)}]
+    foreach spot $spare_flops {
+      lassign $spot spare_x spare_y
+      if {hypot($spare_x - $leaf_x, $spare_y - $leaf_y) <= $reach} {
+        incr reachable [expr {max(0, $max_leaf - $sinks)}]
+        break
+      }
+    }
   }
   puts [format "slots: %d free engine-clock leaf slots in the guard area (%.0f, %.0f) to (%.0f, %.0f) um, %d needed" \
     $free {*}[lmap value $box { expr {$value / $dbu} }] $needed]
+  puts [format "slots: %d of them on leaves within %.0f um of one of %d spare flops" $reachable $slot_reach [llength $spare_flops]]
   if {$free < $needed} {
     fault "the guard area has $free free engine-clock leaf slots, $needed needed"
+  }
+  if {$reachable < $needed} {
+    fault [format "%d free engine-clock leaf slots lie within %.0f um of a spare flop, %d needed" $reachable $slot_reach $needed]
   }
 }
 
@@ -329,9 +381,15 @@ proc capture_registers {macro} {
   return [dict values $found]
 }
 
-set srams 0
+set offsets {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
+  set master [[$macro getMaster] getName]
+  if {![dict exists $sram_window $master]} {
+    fault "$targets gives no SRAM offset window for $master"
+    continue
+  }
+  lassign [dict get $sram_window $master] low high
   set times {}
   foreach iterm [capture_registers $macro] {
     set time [arrival [get_pins [pin_name $iterm]]]
@@ -341,7 +399,6 @@ foreach macro [$block getInsts] {
   }
   foreach iterm [$macro getITerms] {
     if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
-    incr srams
     set time [arrival [get_pins [pin_name $iterm]]]
     if {$time eq "" || ![llength $times]} {
       fault "[pin_name $iterm] has no clock or no capture registers"
@@ -349,15 +406,21 @@ foreach macro [$block getInsts] {
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set offset [expr {$time - $mean}]
-    puts [format "sram %s: %.3f ns, %+.0f ps from the mean of %d capture registers" \
-      [pin_name $iterm] $time [expr {1000 * $offset}] [llength $times]]
-    if {abs($offset) > $max_sram_offset} {
-      fault [format "%s is %+.0f ps from its capture registers" [pin_name $iterm] [expr {1000 * $offset}]]
+    lappend offsets $offset
+    puts [format "sram %s: %.3f ns, %+.0f ps from the mean of %d capture registers, window %+.0f to %+.0f ps" \
+      [pin_name $iterm] $time [expr {1000 * $offset}] [llength $times] [expr {1000 * $low}] [expr {1000 * $high}]]
+    if {$offset < $low || $offset > $high} {
+      fault [format "%s is %+.0f ps from its capture registers, outside %+.0f to %+.0f ps" \
+        [pin_name $iterm] [expr {1000 * $offset}] [expr {1000 * $low}] [expr {1000 * $high}]]
     }
   }
 }
-if {$srams == 0} {
-  fault "no SRAM clock pins found"
+if {![llength $offsets]} {
+  fault "no SRAM clock pin measured"
+} else {
+  set offsets [lsort -real $offsets]
+  puts [format "sram offsets: %d clock pins, %+.0f to %+.0f ps" [llength $offsets] \
+    [expr {1000 * [lindex $offsets 0]}] [expr {1000 * [lindex $offsets end]}]]
 }
 
 # ----------------------------------------------------------------------------

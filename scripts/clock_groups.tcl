@@ -3,6 +3,7 @@
 # ============================================================================
 #
 # ROUTED_DEF=build/flow/orfs/results/ihp-sg13g2/mru/base/5_route.def \
+# RCX_RULES=build/flow/reports/rcx_slow.rules \
 #   openroad -no_init -exit scripts/clock_groups.tcl
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,12 +19,17 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 read_def $::env(ROUTED_DEF)
 
 set ::clock_tree_built 1
-read_sdc constraints/mru_func.sdc
+read_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/mru_func.sdc"}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# Slow-corner extraction, as in the clock check
+if {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)]} {
+  error "clock_groups: RCX_RULES names no readable slow-corner rules"
+}
+source [file join [file dirname [info script]] .. flow parasitics.tcl]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file tempfile spef_path .spef]
 close $spef
 write_spef $spef_path
