@@ -17,6 +17,7 @@ include scripts/checks.mk
 include eco.mk
 include scripts/eco_checks.mk
 include scripts/gating.mk
+include grade125.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and test images
@@ -77,12 +78,14 @@ bench-eco: eco-sources
 # Extra options of the sign-off command, such as --release
 SIGNOFF_ARGS ?=
 
-# The whole sign-off of both revisions. Every step runs, and the target
+# The whole sign-off of both 100 MHz revisions and of the 125 MHz grade.
+# Every step runs, and the target
 # fails if any of them failed.
 signoff: gds
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-125 || status=1; \
 	exit $$status
 
 # The base: the block to GDS, the own checks of the routed block, then every
@@ -128,7 +131,8 @@ hop-slack: $(FINAL_GDS)
 # Landing checks
 # ----------------------------------------------------------------------------
 
-CI_STEPS = cases-check docs bench bench-eco place equiv early check-floorplan scan-shift four-state
+CI_STEPS = cases-check docs bench bench-eco place equiv early check-floorplan scan-shift four-state \
+           grade-bench grade-place grade-equiv grade-early grade-check-floorplan grade-checks
 
 # Make stops at the first failing step, so the closing line counts all steps.
 ci: $(CI_STEPS)

@@ -121,9 +121,14 @@ $(VIEWS_OUT)/mru_%.lib: $(VIEWS_OUT)/mru_%.spef $(VIEWS_WORK)/model.sdc flow/vie
 # Constraints and timing reports
 # ----------------------------------------------------------------------------
 
-$(VIEWS_OUT)/mru_%.sdc: constraints/mru_%.sdc $(VIEWS_OUT)/mru_$(SDC_CORNER).spef flow/views_sdc.tcl
+VIEWS_SDC_func  = $(FUNC_SDC)
+VIEWS_SDC_shift = $(SHIFT_SDC)
+
+$(foreach mode,$(VIEWS_MODES),$(eval $(VIEWS_OUT)/mru_$(mode).sdc: $(VIEWS_SDC_$(mode))))
+
+$(VIEWS_OUT)/mru_%.sdc: $(VIEWS_OUT)/mru_$(SDC_CORNER).spef flow/views_sdc.tcl
 	VIEWS_DB=$(VIEWS_DB) LIBERTY_FILES="$(call flow_value,$(LIBERTY_$(SDC_CORNER)))" \
-	  SPEF_IN=$(VIEWS_OUT)/mru_$(SDC_CORNER).spef MODE_SDC=$< SDC_OUT=$@ \
+	  SPEF_IN=$(VIEWS_OUT)/mru_$(SDC_CORNER).spef MODE_SDC=$(VIEWS_SDC_$*) SDC_OUT=$@ \
 	  $(call views_session,flow/views_sdc.tcl,$(VIEWS_WORK)/sdc_$*.log)
 
 # $(call views_timing,MODE,SDC) reports one mode at the corner of the stem.

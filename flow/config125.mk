@@ -1,0 +1,37 @@
+# ============================================================================
+# config125.mk : layout settings of the 125 MHz grade
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export SDC_FILE               = $(ROOT_DIR)/constraints/mru125_func.sdc
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Each thread keeps its own longest wait in the RTL, so the wait counters
+# need no placement boxes.
+export THREAD_REGIONS         = 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The sort memory's read takes 7.74 ns with the derate, so its clock pin is
+# hung on the tree ahead of its capture registers. The lead is asked of the
+# placement estimate after the tree, which reads the deep register leaves
+# about a third faster than routed, so 0.6 ns there gave 0.92 ns routed.
+export SRAM_CLOCK_LEAD        = RM_IHPSG13_1P_1024x64_c2_bm_bist 0.6
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The guard is in the RTL, so setup repair keeps only the margin for the
+# spread between placement estimates and routed extraction.
+export SETUP_SLACK_MARGIN     = 0.3

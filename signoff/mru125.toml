@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# mru125.toml        Sign-off configuration of the 125 MHz grade
+# ----------------------------------------------------------------------------
+
+include  = ["signoff/mru125.limits.toml", "signoff/mru125_modes.toml", "signoff/mru_common.toml"]
+name     = "mru125"
+design   = "design_125.json"
+patience = 2
+
+[vars]
+flow = "build/grade125/flow"
+
+[files]
+synth = "$flow/synth/mru.v"
+def   = "$flow/orfs/results/ihp-sg13g2/mru/base/6_final.def"
+gds   = "$flow/orfs/results/ihp-sg13g2/mru/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Drop-in of the 100 MHz grade
+# ----------------------------------------------------------------------------
+
+# The grade takes the 100 MHz base's place on the chip, so its ports, pins,
+# pin order and outline are held to the base's routed DEF of the same build.
+[frozen]
+start  = "build/flow/orfs/results/ihp-sg13g2/mru/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into the 100 MHz grade's place on the chip, so only its ports, pins and outline are held; the cells, wires and clock tree are a new layout"
