@@ -17,6 +17,7 @@ include scripts/checks.mk
 include eco.mk
 include scripts/eco_checks.mk
 include scripts/gating.mk
+include scripts/mutants.mk
 include grade125.mk
 
 # ----------------------------------------------------------------------------

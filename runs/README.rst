@@ -73,5 +73,6 @@ rev-b-1         8d0ecae  slack, B         +0.137    0.00      +0.030  --        
 rev-b-1         00169bf  slack, B         +0.142    0.00      +0.030  --        --   --          ``rev-b-1.rst``
 release-7       00169bf  sign-off         +1.299    0.00      +0.030  0         0    627,583     ``release-7.rst``
 release-7       00169bf  sign-off, B      +0.142    0.00      +0.030  0         0    627,583     ``release-7.rst``
+mutants-3       9330a1c  RTL bench        --        --        --      --        --   --          ``mutants-3.rst``
 skew-4          7a3a611  clock check      --        --        --      --        --   --          ``skew-4.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
