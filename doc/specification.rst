@@ -24,7 +24,9 @@ register port on its own clock. Ports, protocols and registers are specified
 in the MRU Interface Specification.
 
 The block is one flat level (``mru``) in IHP SG13G2, closed at 100 MHz on
-``clk_px`` at the slow corner (1.08 V, 125 C) with 5% OCV. The two parameters
+``clk_px`` at the slow corner (1.08 V, 125 C) with 5% OCV. A 125 MHz grade
+of revision B's function in the same outline and pins is specified in
+section 12. The two parameters
 below set its size. Values marked *est.* in this document are planned, and
 measured values name the run that gave them (see the run records).
 
@@ -1128,6 +1130,17 @@ Cycle  Budget                                                          Left
        mux
 =====  ==============================================================  ========
 
+The revision-B reserve proved too small for the guard as built on spares.
+On the release 2.0 base revision B takes 2.60 ns of cycle 1 (3.411 ns of
+slack in the base, 0.811 ns in revision B, run release-7), against the
+1.5 ns reserve. The reserve counted three gates of mapped logic ahead of
+the priority chains. On spares the guard's gates have the smallest drive,
+stand where free spares were left rather than on the path, and drive nets
+of up to several hundred microns, and the loss counts read the lost cycle
+far from their threads (section 7.7). Revision B still meets, because the
+base kept 3.41 ns on this cycle, more than twice the reserve. The 125 MHz
+grade has the guard in its RTL and keeps its own reserve (section 12.4).
+
 9.4  Timing levels
 ------------------
 
@@ -1147,6 +1160,8 @@ revisions share every base layer (section 7.6). The base layout keeps these
 reserves:
 
 * Hop cycle 1 keeps at least 1.5 ns of setup slack at the slow corner.
+  Revision B took 2.60 ns of it on spares, which the base's 3.41 ns
+  covered (section 9.3).
 * The bank-port areas stay below 60% placement density.
 * At least 2 x ``NUM_THREADS`` free slots on leaves behind the engine's phase
   gate alone lie in the guard area (section 7.6), for the two-bit loss count
@@ -1300,3 +1315,159 @@ Total                                30,442
 
 The flat synthesis of the same RTL has 29,455 cells, 5,224 of them
 registers, and every register becomes a scan flop.
+
+12  125 MHz Grade
+=================
+
+The 125 MHz grade runs ``clk_px`` at 8.0 ns in the 100 MHz grade's outline
+and pin placement, so that it takes the same place on the chip. It is a new
+layout with revision B's function in its RTL. Clocks, modes, ports,
+memories, ``NUM_THREADS``, scan and clock gating are those of the 100 MHz
+grade, and its sign-off holds its ports, pins, pin order and outline to the
+100 MHz base's routed DEF of the same build. ``clk_cfg`` stays at 25 ns and
+the shift mode at 50 ns.
+
+12.1  Sources
+-------------
+
+The grade's sources are a copy of the base RTL with revision B's patches and
+then the grade's own applied (``make grade-sources``), so the sources that
+the 100 MHz grade signs off do not change. The grade's patch makes two
+changes:
+
+* REVISION at offset 0x20 reads 2 (MRU Interface, section 4.2). The
+  testbench's register run expects 2 through the grade's bench patch.
+* Each thread compares its wait counter with a copy of the longest-wait
+  register kept beside the thread (``thread_max_copy``), which steps
+  whenever the register steps. The copies equal the register in every
+  cycle, so MAX_WAIT reads as in revision B, and one bit a thread reaches
+  the register in place of sixteen.
+
+The starvation guard and the loss counts are synthesized with the rest of
+the logic. The layout scripts are shared with the 100 MHz grade. Every
+setting of the grade is a variable whose default is the 100 MHz value, so
+the 100 MHz base built by the same scripts gives the routed DEF of run
+release-7 byte for byte (run grade-1).
+
+12.2  SRAM read budget
+----------------------
+
+A read launches at the macro's clock pin and is captured by registers
+beside or behind the macro. The table below gives each memory's read at the
+slow corner against the 8.0 ns period, with the access time from the kit's
+Liberty, the 5% late derate, 0.3 ns setup uncertainty and the scan flop's
+setup of about 0.32 ns.
+
+==============  =============  ==============  ================  ===============
+Memory          Access         With derate     Capture path      Left at 8 ns,
+                (Liberty)                      and setup         clocks balanced
+==============  =============  ==============  ================  ===============
+Sort, 1024x64   7.27-7.41 ns   7.74 ns         0.15 ns (two      -0.52 ns
+                                               gates), 0.32 ns
+Node, 512x32    6.38-6.52 ns   6.81 ns         register beside   +0.52 ns
+                                               the macro, 0.32
+Histogram,      5.07-5.21 ns   5.44 ns         0.32 ns and the   over 1.5 ns
+256x16                                         sorter's logic
+==============  =============  ==============  ================  ===============
+
+Only the sort memory's read does not fit the period. The memories stay as
+the requirements give them, so its clock arrives ahead of its 96 capture
+registers (section 12.3). The node banks stay balanced with their read-data
+registers, because their address paths are cycle 1 of the find hop
+(section 12.4), which an early clock would shorten.
+
+12.3  SRAM clock plan
+---------------------
+
+The SRAM clock pins leave the clock net before the tree is built and are
+hung on it afterwards by query (section 9.1). The node banks and the
+histogram memory are balanced with their capture registers within 100 ps as
+in the 100 MHz grade. The sort memory gets a buffer of drive 4 on the input
+net of an ungated tree buffer of any level under ``clk_px``, beside that
+buffer, chosen as in section 9.1 but aimed at its capture registers' mean
+arrival less a lead (``SRAM_CLOCK_LEAD`` of the grade's layout settings).
+The tree builder never sees the SRAM pins, so the lead costs the register
+tree nothing.
+
+The lead needs at least 0.52 ns for the read, so the plan takes 0.6 to
+1.0 ns, and the own clock check holds the routed offset in that window. The
+placement estimate at the tree stage reads the deep register leaves about a
+third faster than the routed extraction does, while the upper tree levels
+differ less. A lead of 0.8 ns asked of the estimate gave 1.17 ns routed
+(run grade-1), so the grade asks 0.6 ns and gets 0.92 ns routed (run
+grade-2).
+
+The lead moves time from the sort memory's input paths to its read. Its
+address, data, mask and enable paths lose the lead at the slow corner and
+gain it in hold. At the read-data side the SRAM launches early, so hold
+into its capture registers loses the lead, which the fast corner's access
+time of more than 2 ns covers. The figures of run grade-2 are:
+
+=====================================  ===============  ===============
+Figure (run grade-2)                   Slow corner      Fast corner
+=====================================  ===============  ===============
+Sort memory clock against its          -917 ps          --
+capture registers (own clock check)
+Sort memory read data, worst setup     +0.323 ns        --
+Sort memory read data, worst hold      --               +2.087 ns
+Sort memory inputs, worst setup        +1.035 ns        --
+Sort memory inputs, worst hold         --               +0.173 ns
+=====================================  ===============  ===============
+
+12.4  Hop cycle 1
+-----------------
+
+At 8 ns, cycle 1 of the find hop holds the guard as synthesized logic ahead
+of the priority chains. Its budget at the slow corner is 8 - 0.3
+uncertainty - 0.15 skew - 0.17 OCV - 0.2 address setup - 0.3 reserve =
+6.88 ns for decode, guard, arbitration, address mux and about 1.2 mm of
+wire. The reserve is what the grade keeps for its own later changes on its
+spare cells. The routed grade keeps 1.02 ns of setup slack on this cycle
+(own hop check, run grade-2), and the loss counts and wait counters, which
+the grants reach in the same cycle, keep at least 1.2 ns at the slow corner (run grade-2).
+
+12.5  Port budgets
+------------------
+
+The port budgets stay in nanoseconds as at 100 MHz, because the neighbours'
+delays and wires do not get faster. The time left inside the block shrinks
+by 2 ns on every ``clk_px`` interface, as below.
+
+=====================  =======  ====================  ====================
+Interface              Budget   Left inside, 100 MHz  Left inside, 125 MHz
+=====================  =======  ====================  ====================
+ROI stream             4.5 ns   5.2 ns                3.2 ns
+Result stream          4.0 ns   5.7 ns                3.7 ns
+Pass-through in        5.5 ns   4.2 ns                2.2 ns
+Pass-through out       5.0 ns   4.7 ns                2.7 ns
+Register port, irq     12 ns    12.7 ns               12.7 ns
+=====================  =======  ====================  ====================
+
+The port registers, pass-through stages included, stay within 150 um of
+their pins (section 7.4), and the floorplan check holds the placed grade to
+it.
+
+12.6  Repair margins and spares
+-------------------------------
+
+The 100 MHz base keeps 1.8 ns of setup margin for revision B's guard on
+spares. The grade has the guard in its RTL, so setup repair keeps only the
+spread between the estimates that repair sees and the routed extraction,
+and room for the grade's own later changes. Setup repair aims at 0.3 ns
+(``SETUP_SLACK_MARGIN``). In run grade-2 it ended at global route with
+0.25 ns of worst slack on the estimated wires, and the sign-off command
+read +0.30 ns on the routed block. Hold keeps the 100 MHz margin of 0.1 ns, which
+the fast-corner hold into SRAM data needs. The grade carries spare cells
+placed as in section 7.6 (744 cells, run grade-2), so that its own later
+fixes can be metal-only changes.
+
+12.7  Thread wait counters
+--------------------------
+
+With the longest wait compared against a copy in each thread, no 16-bit
+compare joins the four thread counters any more. The placer still puts each
+counter and its copy 760 to 1,110 um from the mean place of its thread's
+other registers, towards the west bank ports (run grade-2), without the
+placement boxes of section 7.7. The pull that remains was not traced. The
+counters' own paths keep at least 1.2 ns of setup slack at 8 ns, so the distance
+costs no timing, but it is not the intended place.

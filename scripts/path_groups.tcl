@@ -34,9 +34,13 @@ foreach pin_name {A_ADDR* A_MEN A_WEN A_REN A_DIN* A_BM*} {
   lappend node_pins {*}[get_pins -quiet u_union_find.g_bank*u_port.u_sram.u_macro/$pin_name]
 }
 set macro_inputs {}
+set sort_inputs {}
 foreach pin [get_pins -quiet {*.u_macro/*}] {
   if {[get_property $pin direction] eq "input" && ![string match *CLK [get_full_name $pin]]} {
     lappend macro_inputs $pin
+    if {[string match u_sram_sort.* [get_full_name $pin]]} {
+      lappend sort_inputs $pin
+    }
   }
 }
 set macro_outputs [get_pins -quiet {u_union_find.g_bank*u_port.u_sram.u_macro/A_DOUT* u_sram_sort.u_macro/A_DOUT* u_sram_hist.u_macro/*_DOUT*}]
@@ -47,6 +51,8 @@ set groups [list \
   "find hop, cycle 1"        [list -from [get_cells {u_union_find.g_thread*u_thread*}] -to $node_pins] \
   "SRAM inputs"              [list -to $macro_inputs] \
   "SRAM read data"           [list -through $macro_outputs] \
+  "sort memory inputs"       [list -to $sort_inputs] \
+  "sort memory read data"    [list -through [get_pins {u_sram_sort.u_macro/A_DOUT*}]] \
   "ROI stream in"            [list -from [get_ports {roi_valid roi_data[*]}]] \
   "ROI ready out"            [list -to [get_ports roi_ready]] \
   "result stream out"        [list -to [get_ports {res_valid res_data[*]}]] \
