@@ -1468,6 +1468,9 @@ With the longest wait compared against a copy in each thread, no 16-bit
 compare joins the four thread counters any more. The placer still puts each
 counter and its copy 760 to 1,110 um from the mean place of its thread's
 other registers, towards the west bank ports (run grade-2), without the
-placement boxes of section 7.7. The pull that remains was not traced. The
+placement boxes of section 7.7. Held in a fixed box of the centre band
+from the first placement on, they came to 447 to 515 um, but the register
+skew rose to 197 ps, so the box is not used (run grade-2). The pull that
+remains was not traced. The
 counters' own paths keep at least 1.2 ns of setup slack at 8 ns, so the distance
 costs no timing, but it is not the intended place.

@@ -9,8 +9,8 @@ grade-2: sort memory lead and sign-off of the 125 MHz grade
 
 Run grade-1 left the sort memory's clock 1.17 ns ahead of its capture
 registers, outside the plan's window of 0.6 to 1.0 ns, and the register
-skew 1 ps over its 150 ps target. This run set the lead and judged one
-other idea. Every build ran in a working build folder on 8 layout threads
+skew 1 ps over its 150 ps target. This run set the lead and judged two
+other ideas. Every build ran in a working build folder on 8 layout threads
 (``make grade-gds``), followed by the grade's own checks and the sign-off
 command with the record option.
 
@@ -29,7 +29,26 @@ tree came out deeper:
 
 Both targets were missed, so the builder keeps the nominal rules.
 
-2 Lead asked of the estimate
+2 Wait counters in a fixed thread area, not adopted
+====================================================
+
+The wait counters, their copies and the loss counts (136 registers) were
+held from the first global placement in one fixed box of the centre band,
+1,100 to 1,450 um by 650 to 1,100 um, where the threads' registers lay in
+run grade-1. The counters went to the box's north edge, and the threads'
+address registers to 575 um, below the box:
+
+::
+
+    report_place: thread 0 wait counter 447 um from the thread's registers (farthest bit 472 um)
+    report_place: thread 3 wait counter 515 um from the thread's registers (farthest bit 536 um)
+    FAIL clk_px register skew 197 ps is over 150 ps
+
+The counters came nearer (447 to 515 um), but the skew missed its target
+by 47 ps, so the box was left out. What pulls the counters north and west
+was not traced further.
+
+3 Lead asked of the estimate
 ============================
 
 The placement estimate after the tree reads the deep register leaves about
@@ -48,7 +67,7 @@ The register skew moved from 151 to 138 ps with the one buffer that the
 sort memory's clock takes, so it keeps little margin, as in the 100 MHz
 grade.
 
-3 Sign-off
+4 Sign-off
 ==========
 
 The sign-off command gave SIGNOFF PASS for mru125 with 30 checks passed and
@@ -83,4 +102,4 @@ Power, reference workload      26.05 mW         not run          26.03 mW
 
 The wait counters stand 756 to 1,113 um from their threads' registers, as in
 run grade-1, and keep at least 1.2 ns of setup slack. The scaled-rules
-build ran only to the own clock check.
+and thread-area builds ran only to the own clock check.
