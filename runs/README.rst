@@ -75,6 +75,7 @@ release-7       00169bf  sign-off         +1.299    0.00      +0.030  0         
 release-7       00169bf  sign-off, B      +0.142    0.00      +0.030  0         0    627,583     ``release-7.rst``
 mutants-3       9330a1c  RTL bench        --        --        --      --        --   --          ``mutants-3.rst``
 skew-4          7a3a611  clock check      --        --        --      --        --   --          ``skew-4.rst``
+mutants-4       4b11d44  grade RTL bench  --        --        --      --        --   --          ``mutants-4.rst``
 grade-1         4b11d44  sign-off, 125    +0.304    0.00      +0.058  0         0    631,160     ``grade-1.rst``
 grade-2         4b11d44  sign-off, 125    +0.326    0.00      +0.071  0         0    631,086     ``grade-2.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
