@@ -133,7 +133,7 @@ hop-slack: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 
 CI_STEPS = cases-check docs bench bench-eco place equiv early check-floorplan scan-shift four-state \
-           grade-bench grade-place grade-equiv grade-early grade-check-floorplan grade-checks
+           grade-bench grade-place grade-equiv grade-early grade-check-floorplan grade-checks grade-drop-in
 
 # Make stops at the first failing step, so the closing line counts all steps.
 ci: $(CI_STEPS)

@@ -18,7 +18,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_OUT)/flow RTL_LIST=$(
   FUNC_SDC=constraints/mru125_func.sdc FLOW_CONFIG=flow/config125.mk CONFIG=$(GRADE_CONFIG) \
   HOP_RESERVE_NS=$(GRADE_HOP_RESERVE) CLOCK_TARGETS=flow/clock_targets125.tcl
 
-.PHONY: grade-sources grade-place grade-gds grade-equiv grade-early grade-check-floorplan grade-checks \
+.PHONY: grade-sources grade-place grade-gds grade-equiv grade-early grade-check-floorplan grade-checks grade-drop-in \
         grade-bench grade-views grade-views-check signoff-125
 
 # ----------------------------------------------------------------------------
@@ -81,6 +81,16 @@ grade-views: $(GRADE_SOURCES)
 grade-views-check:
 	$(GRADE_MAKE) views-check VIEWS_OUT=$(GRADE_VIEWS) SHIFT_SDC=constraints/mru125_shift.sdc
 
+# The grade's outline and pins against those of release 2.0's routed base
+# (run release-7), which tests/drop_in holds, so that the drop-in is proved
+# against the release that the chip holds and not only against the base of
+# the same build
+DROP_IN_DEF ?= $(GRADE_OUT)/flow/placed.def
+
+grade-drop-in: grade-place
+	python3 scripts/pins_def.py $(DROP_IN_DEF) $(GRADE_OUT)/drop_in_pins.def --source "$(DROP_IN_DEF)" \
+	  --check tests/drop_in/release2_pins.def
+
 grade-bench: $(GRADE_SOURCES)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench-125
 
@@ -94,5 +104,6 @@ signoff-125: $(GRADE_SOURCES) $(FINAL_GDS)
 	$(GRADE_MAKE) path-groups || status=1; \
 	$(GRADE_MAKE) unloaded-cells || status=1; \
 	$(GRADE_MAKE) scan-shift four-state CHECK_STAGE=6_final CHECK_OUT=$(GRADE_OUT)/flow/checks_final || status=1; \
+	$(MAKE) grade-drop-in DROP_IN_DEF=$(GRADE_OUT)/flow/orfs/results/ihp-sg13g2/mru/base/6_final.def || status=1; \
 	signoff run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -248,3 +248,214 @@ below.
      - Section 6.5 gives the reason it is harmless: registers with a reset
        are held, and the others are written before they are read.
      - Section 6.5. Not simulated.
+
+4  125 MHz Grade Review
+=======================
+
+The 125 MHz grade (MRU Specification, section 12) was reviewed against the
+requirements and the MRU Architecture. Its RTL patch, constraints, layout
+settings and locked limits were read, concrete cases were worked through
+them, the SRAM and hop budgets were recomputed from the kit's Liberty files,
+and the routed grade and the sign-off command's reports of runs grade-1 and
+grade-2 were read. No layout was built. The review's own runs are listed
+below.
+
+==========  ===================================================================
+Run         Content
+==========  ===================================================================
+review-g1   RTL bench of the grade at 8 ns and of revision B at 8 and 10 ns,
+            eleven runs each, with a monitor that compares every
+            ``thread_max_copy`` with ``max_wait`` in every engine cycle and
+            logs MAX_WAIT at every job end
+review-g2   Proof on the grade's ``mru_union_find`` with its sub-units cut to
+            free signals, that after a reset every copy equals ``max_wait``
+            in every cycle (PASS in 4 s). The same proof fails at step 2 when
+            the copy is not cleared by ``uf_start``
+review-g3   That copy mutant through the grade's bench
+review-g4   Scan of the kit's SRAM Liberty tables, slow and fast
+review-g5   Reading of the routed grade's own reports and of the sign-off
+            command's timing tables and figures for runs grade-1 and grade-2
+==========  ===================================================================
+
+The findings are listed below, faults first. Run grade-2 is the layout that was reviewed. The copies of S5 were then removed, so S7 and S8 describe that layout, and run grade-3 is the grade as released. A case that holds is written as
+the question that was checked, and its severity is that of the fault it
+would have been.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A customer verifies the grade from the MRU Interface Specification.
+       Section 2.1 gives ``clk_px`` as 100 MHz, and the REVISION row of
+       section 4.2 lists only 0x00 and 0x01. The grade reads 0x02 at offset
+       0x20, which section 12.1 of the specification cites from that very
+       row.
+     - medium
+     - Done. The interface specification gives clk_px per grade, and its
+       REVISION row lists 0x02 for the 125 MHz grade.
+     - Run registers of the grade's bench, which expects 2 (runs grade-3
+       and release-8).
+   * - S2
+     - The frozen check holds the grade to the 100 MHz base's routed DEF of
+       the same build, not to release 2.0. A change to the shared pin
+       scripts that moves ``roi_data[0]`` by one track moves it in both
+       builds, the check reads 0 changes, and the grade no longer drops
+       into the place that release 2.0's LEF gave the chip. The check also
+       leaves out the supply pins, the abstract's obstructions and the
+       Liberty view. Today the base DEF has release-7's md5 (8b73e0c2) and
+       the VDD and VSS pin blocks of both DEFs are the same (review-g5).
+     - medium
+     - Done. Release 2.0's outline and pins are kept in
+       tests/drop_in/release2_pins.def, written from the routed base DEF
+       of run release-7, and make grade-drop-in holds the grade's DEF to
+       them in CI and in make signoff. Section 12.8 states what the
+       checks cover.
+     - make grade-drop-in, seen to fail on a reference with one supply
+       pin moved (run grade-3).
+   * - S3
+     - The own clock check accepts a sort memory lead of 0.6 to 1.0 ns
+       against the mean of its 96 capture registers. In run grade-2 the
+       lead is 0.917 ns and the read keeps +0.326 ns, so the read needs
+       0.591 ns. A layout with a lead of 0.60 ns passes the window with
+       9 ps to spare. Section 12.2 derives 0.52 ns and leaves out the 5%
+       derate on the uncommon clock paths and the spread of the capture
+       registers around their mean. The check also judges the slow corner
+       only.
+     - low
+     - Done in part. The window starts at 0.65 ns, from the routed reads
+       of runs grade-2 and grade-3 (0.59 and 0.58 ns of lead needed), and
+       section 12.2 adds the clock-path derate and the registers' spread.
+       The check still judges the mean.
+     - Own clock check (0.748 ns in run grade-3). Each capture register
+       is judged by the sign-off command's setup check.
+   * - S4
+     - Section 12.4 keeps 0.3 ns of hop cycle 1 for the grade's later
+       changes on spare cells. On revision B a spare gate of the smallest
+       drive took over 1 ns to drive a net of 150 um (section 10, nor2_1
+       1.8 ns in run rev-b-1), and the guard took 2.60 ns of cycle 1 (run
+       release-7). No spare gate fits in 0.3 ns.
+     - low
+     - Done. Section 12.4 states that the reserve covers synthesized
+       logic and that a change on spares has only the routed slack.
+     - Own hop check against 0.30 ns (1.356 ns in run grade-3). A change
+       on spares is not covered.
+   * - S5
+     - The copies add 64 flops with their compares and incrementers, and
+       review-g2 proves them equal to ``max_wait`` in every cycle, so they
+       serve placement only. The counters still stand 756 to 1,113 um from
+       their threads (run grade-2) against 950 to 1,700 um without copies
+       (run place-2), and the pull was not traced. The step signal also
+       crosses the block twice in one cycle, from each thread to the OR and
+       back to the four copies.
+     - low
+     - Done. Without the copies the counters stand 814 to 1,109 um away
+       (run grade-3), as with them, so the copies were removed and the
+       grade keeps revision B's compare.
+     - Run grade-3. The distance stays a listed weakness.
+   * - S6
+     - Figures of the grade do not name their source. Section 12.3 gives
+       +0.173 ns as the worst fast hold into the sort memory's inputs,
+       which is the own path-group report. The sign-off command reads
+       +0.137 ns at ``A_DIN[11]`` from ``u_sorter.sort_index[11]`` on the
+       same DEF (run grade-2). ``flow/clock_targets125.tcl`` says the sort
+       memory is hung 0.8 ns ahead, while 0.6 ns is asked and 0.92 ns
+       routed.
+     - low
+     - Done. Section 12.3 names the own path groups as the source of its
+       per-group figures and gives the sign-off command's worst slacks
+       beside them, and the comment gives the window.
+     - Sign-off hold at the fast corner (+0.058 ns worst, run grade-3).
+   * - S7
+     - Can a copy differ from ``max_wait``? Cases tried: reset, ``uf_start``
+       in the cycle of a step, saturation at 0xffff (the copy's +1 wraps to
+       0 as ``max_next`` does), a wait counter across a job boundary, and a
+       gate of section 6.5 stopping one clock. Both registers have the same
+       reset, clear, step and saturation, and in the netlist they share one
+       engine clock net, so none differs.
+     - high
+     - None needed. review-g2 proves the equality for any wait counter and
+       bank maximum. review-g1 saw no mismatch in 11 runs.
+     - review-g2. review-g3 shows the bench catches a copy that misses
+       ``uf_start`` (directed, held_find reads 1 against 4).
+   * - S8
+     - Do MAX_WAIT or CYCLES differ from revision B? The patch changes only
+       the REVISION constant and the longest-wait compare.
+     - high
+     - None needed. In review-g1 every job of the 11 runs ends with the same
+       MAX_WAIT at the same time as on revision B at 8 ns. Revision B at
+       10 ns gives the same cycles and MAX_WAIT: workload 32,839, flat
+       26,010, contention 30,198 with MAX_WAIT 5, and the 18 directed images.
+     - review-g1, and the locked bench in run grade-2.
+   * - S9
+     - Does a write or a read of the sort memory break with its clock
+       0.92 ns early? Its inputs lose the lead in setup and gain it in hold.
+       The memory is written only in scatter and read in later phases, and
+       the lead moves only the macro's own edge, so a read of data written
+       before is ordered as at 100 MHz.
+     - high
+     - None needed. The inputs keep +1.091 ns setup at ``A_MEN`` (slow) and
+       +0.137 ns hold at ``A_DIN[11]`` (fast), and the read keeps +0.326 ns
+       (run grade-2).
+     - Sign-off setup and hold in every corner. Runs directed and random
+       compare every result.
+   * - S10
+     - Does the sort memory break at the fast corner, where the lead and the
+       access are both smaller, or in hold at its capture registers, or in
+       shift? The Liberty access is 2.64 to 2.80 ns fast and 7.16 to
+       7.58 ns slow (review-g4), well over the lead in both. The macro is
+       on no chain, and its capture registers shift from flop to flop on the
+       register tree.
+     - high
+     - None needed. The fast read keeps +5.05 ns setup (sign-off) and
+       +2.087 ns hold (own path groups) in run grade-2. Shift hold is
+       +0.071 ns there, and the scan shift of the routed grade passes on
+       8 chains and 5,298 flops.
+     - Sign-off in both modes and corners, own scan shift check on the
+       routed grade.
+   * - S11
+     - Do the port budgets fit at 8 ns? Section 12.5's figures recompute
+       (8 less the budget and 0.3 ns).
+     - medium
+     - None needed. Worst slow setup in run grade-2: ``roi_valid`` to
+       ``roi_ready`` +0.78 ns, ``res_ready`` +1.32 ns, ``pt_in_valid``
+       +1.14 ns, ``pt_out_valid`` +1.88 ns, ``scan_out[4]`` +1.60 ns.
+     - Sign-off port budgets and port skew (58 ps in run grade-2).
+   * - S12
+     - Do the crossings and resets hold at the 8 ns maximum delay? A word
+       is qualified by a two-stage synchronizer, so a one-period bound on
+       the data covers both directions. The reset lengths are counted in
+       ``clk_cfg`` periods, which a faster ``clk_px`` only shortens in its
+       own cycles. Section 6.4 still gives the 100 MHz figures (10 ns
+       bound, 30 ns), which stay on the safe side.
+     - medium
+     - None needed. The crossing paths keep +6.74 ns (into ``clk_cfg``)
+       and +5.35 ns (into ``clk_px``) of the 8 ns bound (run grade-2).
+     - Sign-off crossing check and maximum delays (run grade-2). Runs
+       reset_px, reset_cfg and reset_both of review-g1.
+   * - S13
+     - Does the plan miss a locked limit? Power at 8 ns, the 42,000-cycle
+       bound, contention MAX_WAIT 12, the outline and the 150 ps register
+       skew were checked.
+     - medium
+     - None needed. Run grade-2: 26.03 mW on the workload run at 8 ns,
+       32,839 cycles, MAX_WAIT 5, 3,175,425 um2, skew 138 ps. Run grade-1
+       read 156 ps of skew by the sign-off command, so the skew keeps
+       little margin.
+     - Sign-off goals and clock checks.
+   * - S14
+     - Does the budget arithmetic of sections 12.2 and 12.4 hold? Cycle 1
+       gives 6.88 ns as stated. Its 0.2 ns setup fits ``A_ADDR`` (-1.27 to
+       -0.07 ns slow), but ``A_MEN`` and ``A_WEN`` take up to +0.97 ns, about
+       +0.3 to +0.6 ns at the block's slews. The node banks' read keeps
+       +0.326 ns against the 0.52 ns of the table, and it is the grade's
+       worst path, which the own checks report but do not judge.
+     - low
+     - None needed for timing. Section 12.4 budgets the enable pins apart.
+     - Own hop check (worst end ``A_ADDR``, 1.021 ns) and sign-off setup
+       (run grade-2).

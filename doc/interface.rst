@@ -34,7 +34,7 @@ domain. Their minimum lengths are given in the MRU Specification, section 6.4.
 ============  ===  =====  =========================================
 Port          Dir  Width  Description
 ============  ===  =====  =========================================
-clk_px        in   1      Pixel clock, 100 MHz
+clk_px        in   1      Pixel clock, 100 MHz or 125 MHz by grade
 clk_cfg       in   1      Register clock, 40 MHz, asynchronous
 rst_px_n      in   1      Reset of the ``clk_px`` domain
 rst_cfg_n     in   1      Reset of the ``clk_cfg`` domain
@@ -226,8 +226,9 @@ The fields are given below. Bits not listed read 0 and ignore writes.
      - 0x4D52
    * - REVISION
      - [7:0]
-     - Layout revision of the block: 0x00 on the base revision and 0x01 on
-       revision B. The base revision does not decode the offset, which
+     - Layout revision of the block: 0x00 on the base revision, 0x01 on
+       revision B and 0x02 on the 125 MHz grade, which has revision B's
+       function. The base revision does not decode the offset, which
        reads 0 there as a reserved offset does.
 
 5  Job Sequence

@@ -1332,22 +1332,15 @@ the shift mode at 50 ns.
 
 The grade's sources are a copy of the base RTL with revision B's patches and
 then the grade's own applied (``make grade-sources``), so the sources that
-the 100 MHz grade signs off do not change. The grade's patch makes two
-changes:
+the 100 MHz grade signs off do not change. The grade's patch makes REVISION
+at offset 0x20 read 2 (MRU Interface, section 4.2), and the testbench's
+register run expects 2 through the grade's bench patch. The starvation
+guard and the loss counts are synthesized with the rest of the logic.
 
-* REVISION at offset 0x20 reads 2 (MRU Interface, section 4.2). The
-  testbench's register run expects 2 through the grade's bench patch.
-* Each thread compares its wait counter with a copy of the longest-wait
-  register kept beside the thread (``thread_max_copy``), which steps
-  whenever the register steps. The copies equal the register in every
-  cycle, so MAX_WAIT reads as in revision B, and one bit a thread reaches
-  the register in place of sixteen.
-
-The starvation guard and the loss counts are synthesized with the rest of
-the logic. The layout scripts are shared with the 100 MHz grade. Every
-setting of the grade is a variable whose default is the 100 MHz value, so
-the 100 MHz base built by the same scripts gives the routed DEF of run
-release-7 byte for byte (run grade-1).
+The layout scripts are shared with the 100 MHz grade. Every setting of the
+grade is a variable whose default is the 100 MHz value, so the 100 MHz base
+built by the same scripts gives the routed DEF of run release-7 byte for
+byte (runs grade-1 and release-8).
 
 12.2  SRAM read budget
 ----------------------
@@ -1370,6 +1363,12 @@ Histogram,      5.07-5.21 ns   5.44 ns         0.32 ns and the   over 1.5 ns
 256x16                                         sorter's logic
 ==============  =============  ==============  ================  ===============
 
+On the routed tree the sort memory's read needs somewhat more than the
+0.52 ns of the table, because the 5% derate also applies to the uncommon
+parts of the two clock paths and the 96 capture registers spread around
+their mean arrival. Runs grade-2 and grade-3 give 0.59 and 0.58 ns, the
+routed lead less the read's slack.
+
 Only the sort memory's read does not fit the period. The memories stay as
 the requirements give them, so its clock arrives ahead of its 96 capture
 registers (section 12.3). The node banks stay balanced with their read-data
@@ -1389,29 +1388,35 @@ arrival less a lead (``SRAM_CLOCK_LEAD`` of the grade's layout settings).
 The tree builder never sees the SRAM pins, so the lead costs the register
 tree nothing.
 
-The lead needs at least 0.52 ns for the read, so the plan takes 0.6 to
-1.0 ns, and the own clock check holds the routed offset in that window. The
-placement estimate at the tree stage reads the deep register leaves about a
-third faster than the routed extraction does, while the upper tree levels
-differ less. A lead of 0.8 ns asked of the estimate gave 1.17 ns routed
-(run grade-1), so the grade asks 0.6 ns and gets 0.92 ns routed (run
-grade-2).
+The read needs about 0.59 ns of lead on the routed tree (section 12.2), so
+the plan takes 0.65 to 1.0 ns, and the own clock check holds the routed
+offset from the capture registers' mean in that window. The upper edge keeps
+the memory's input paths more than 0.9 ns of setup slack. The placement
+estimate at the tree stage reads the deep register leaves about a third
+faster than the routed extraction does, while the upper tree levels differ
+less, and the query can only take a tree buffer within 500 um of the pin.
+The grade asks 0.6 ns and gets the input net of ``clkbuf_leaf_3_clk_px``,
+0.75 ns routed (run grade-3). Asking 0.7 or 0.9 ns gave the same net, and
+twice the reach took the root net, 1.13 ns, which raised the register skew
+to 156 ps (run grade-3).
 
 The lead moves time from the sort memory's input paths to its read. Its
 address, data, mask and enable paths lose the lead at the slow corner and
 gain it in hold. At the read-data side the SRAM launches early, so hold
 into its capture registers loses the lead, which the fast corner's access
-time of more than 2 ns covers. The figures of run grade-2 are:
+time of 2.64 to 2.80 ns covers. The own path groups of run grade-3 give the
+figures below. The sign-off command's worst slacks of the whole block in
+that run are +0.161 ns setup and +0.058 ns hold.
 
 =====================================  ===============  ===============
-Figure (run grade-2)                   Slow corner      Fast corner
+Figure (run grade-3)                   Slow corner      Fast corner
 =====================================  ===============  ===============
-Sort memory clock against its          -917 ps          --
+Sort memory clock against its          -748 ps          --
 capture registers (own clock check)
-Sort memory read data, worst setup     +0.323 ns        --
-Sort memory read data, worst hold      --               +2.087 ns
-Sort memory inputs, worst setup        +1.035 ns        --
-Sort memory inputs, worst hold         --               +0.173 ns
+Sort memory read data, worst setup     +0.167 ns        +4.976 ns
+Sort memory read data, worst hold      +6.281 ns        +2.171 ns
+Sort memory inputs, worst setup        +1.062 ns        +4.887 ns
+Sort memory inputs, worst hold         +0.335 ns        +0.177 ns
 =====================================  ===============  ===============
 
 12.4  Hop cycle 1
@@ -1421,10 +1426,14 @@ At 8 ns, cycle 1 of the find hop holds the guard as synthesized logic ahead
 of the priority chains. Its budget at the slow corner is 8 - 0.3
 uncertainty - 0.15 skew - 0.17 OCV - 0.2 address setup - 0.3 reserve =
 6.88 ns for decode, guard, arbitration, address mux and about 1.2 mm of
-wire. The reserve is what the grade keeps for its own later changes on its
-spare cells. The routed grade keeps 1.02 ns of setup slack on this cycle
-(own hop check, run grade-2), and the loss counts and wait counters, which
-the grants reach in the same cycle, keep at least 1.2 ns at the slow corner (run grade-2).
+wire. The 0.2 ns setup holds for the address pins. The enable pins take
+more, and their paths are judged by the own hop check with the rest. The
+reserve covers synthesized logic for the grade's own later changes. A
+metal-only change on spare cells has only the routed slack, and a spare
+gate of the smallest drive took over 1 ns on a net of 150 um in revision B
+(section 10). The routed grade keeps 1.356 ns of setup slack on this cycle
+(own hop check, run grade-3), and the loss counts and wait counters, which
+the grants reach in the same cycle, keep at least 1.2 ns.
 
 12.5  Port budgets
 ------------------
@@ -1454,23 +1463,39 @@ The 100 MHz base keeps 1.8 ns of setup margin for revision B's guard on
 spares. The grade has the guard in its RTL, so setup repair keeps only the
 spread between the estimates that repair sees and the routed extraction,
 and room for the grade's own later changes. Setup repair aims at 0.3 ns
-(``SETUP_SLACK_MARGIN``). In run grade-2 it ended at global route with
-0.25 ns of worst slack on the estimated wires, and the sign-off command
-read +0.30 ns on the routed block. Hold keeps the 100 MHz margin of 0.1 ns, which
-the fast-corner hold into SRAM data needs. The grade carries spare cells
-placed as in section 7.6 (744 cells, run grade-2), so that its own later
-fixes can be metal-only changes.
+(``SETUP_SLACK_MARGIN``). Where repair cannot reach the margin it keeps
+what it finds: in run grade-3 it ended at global route with 0.13 ns of
+worst slack on the sort memory's read, and the sign-off command read
++0.161 ns on the routed block. Hold keeps the 100 MHz margin of 0.1 ns,
+which the fast-corner hold into SRAM data needs. The grade carries spare
+cells placed as in section 7.6 (724 cells, run grade-3), so that its own
+later fixes can be metal-only changes.
 
 12.7  Thread wait counters
 --------------------------
 
-With the longest wait compared against a copy in each thread, no 16-bit
-compare joins the four thread counters any more. The placer still puts each
-counter and its copy 760 to 1,110 um from the mean place of its thread's
-other registers, towards the west bank ports (run grade-2), without the
-placement boxes of section 7.7. Held in a fixed box of the centre band
-from the first placement on, they came to 447 to 515 um, but the register
-skew rose to 197 ps, so the box is not used (run grade-2). The pull that
-remains was not traced. The
-counters' own paths keep at least 1.2 ns of setup slack at 8 ns, so the distance
-costs no timing, but it is not the intended place.
+The grade keeps revision B's longest-wait compare. In the grade's layout the
+placer puts each thread's wait counter 814 to 1,109 um from the mean place
+of its thread's other registers, towards the west bank ports, without the
+placement boxes of section 7.7 (run grade-3). Two fixes were tried and
+dropped. A copy of the longest-wait register beside each thread, compared
+with the thread's counter so that only one bit a thread crosses the block,
+left the counters 756 to 1,113 um away (run grade-2), so the compare is not
+what holds them there in this layout. Holding the counters in a fixed box of
+the centre band brought them to 447 to 515 um, but the register skew rose
+to 197 ps (run grade-2). The pull that remains was not traced. The
+counters' paths keep at least 1.2 ns of setup slack at 8 ns, so the
+distance costs no timing, but it is not the intended place.
+
+12.8  Drop-in
+-------------
+
+The sign-off command's frozen check holds the grade's ports, pins, pin order
+and outline to the 100 MHz base's routed DEF of the same build. Release 2.0's
+own outline and pins are kept in ``tests/drop_in/release2_pins.def``,
+written by ``scripts/pins_def.py`` from the routed base DEF of run release-7,
+and ``make grade-drop-in`` holds the grade's DEF to it with internal net
+names left out, so a change to the shared pin scripts cannot move both
+builds unseen. The checks cover pin names, directions, layers, shapes and
+places, the supply pins and the die area. They do not cover the abstract's
+obstructions or the timing views, which the integration notes give.

@@ -13,9 +13,10 @@ set slot_reach       100.0
 
 # SRAM clock pin against the mean of its capture registers (ns), by master.
 # A negative offset is an SRAM clock earlier than its registers. The sort
-# memory is hung on the tree 0.8 ns ahead of its registers.
+# memory's read needs its clock about 0.59 ns ahead of its registers' mean
+# on the routed tree, so the window starts at 0.65 ns.
 set sram_window {
   RM_IHPSG13_1P_512x32_c2_bm_bist   {-0.100 0.100}
-  RM_IHPSG13_1P_1024x64_c2_bm_bist  {-1.000 -0.600}
+  RM_IHPSG13_1P_1024x64_c2_bm_bist  {-1.000 -0.650}
   RM_IHPSG13_2P_256x16_c2_bm_bist   {-0.100 0.100}
 }

@@ -16,19 +16,19 @@ mru,timed_endpoints,25308
 mru,wire_length_um,3.11281e+06
 mru125,bench_contention_max_wait,5
 mru125,bench_cycles,32839
-mru125,cell_area_um2,631086
+mru125,cell_area_um2,624614
 mru125,core_area_um2,3.06572e+06
 mru125,die_area_um2,3.17542e+06
-mru125,excepted_endpoints,2846
+mru125,excepted_endpoints,2718
 mru125,exceptions,16
-mru125,hold_slack_ns,0.071284
+mru125,hold_slack_ns,0.057975
 mru125,max_delays_ns,8
 mru125,period_ns,8
-mru125,power_mw,26.0264
-mru125,setup_slack_ns,0.325705
-mru125,synth_cells,29211
-mru125,timed_endpoints,25740
-mru125,wire_length_um,3.14383e+06
+mru125,power_mw,25.5216
+mru125,setup_slack_ns,0.161378
+mru125,synth_cells,28831
+mru125,timed_endpoints,25356
+mru125,wire_length_um,3.08781e+06
 mru_eco,bench_contention_max_wait,5
 mru_eco,bench_cycles,32839
 mru_eco,cell_area_um2,627581
