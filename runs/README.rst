@@ -78,5 +78,5 @@ skew-4          7a3a611  clock check      --        --        --      --        
 mutants-4       4b11d44  grade RTL bench  --        --        --      --        --   --          ``mutants-4.rst``
 grade-1         4b11d44  sign-off, 125    +0.304    0.00      +0.058  0         0    631,160     ``grade-1.rst``
 grade-2         4b11d44  sign-off, 125    +0.326    0.00      +0.071  0         0    631,086     ``grade-2.rst``
-grade-3         NEXT     sign-off, 125    +0.161    0.00      +0.058  0         0    624,610     ``grade-3.rst``
+grade-3         4b388ee  sign-off, 125    +0.161    0.00      +0.058  0         0    624,610     ``grade-3.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
