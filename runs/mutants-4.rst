@@ -132,7 +132,17 @@ the same proof fails:
 Line 107 is the ``bank_node`` compare. ``make mutant-proof`` on the base still
 passes (30 s).
 
-4 Not done
+4 Repeated on the released RTL
+==============================
+
+These runs used the grade's RTL of run grade-2, which compared each thread's
+wait counter with a copy of the longest wait. Run grade-3 removed the
+copies. On the RTL without them ``make grade-mutant-traces`` again gave 13
+of 13 runs equal for each of the four patches, and ``make
+grade-mutant-proof`` passed. The sign-off command's draw on that RTL left
+the same survivors (run grade-3).
+
+5 Not done
 ==========
 
 No proof was found for 16, 98 and 105, whose equivalence depends on the rest
