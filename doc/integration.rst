@@ -35,6 +35,9 @@ REVISION register at offset 0x20, which reads 1 on revision B and 0 on the
 base, so software can tell which revision it runs on (MRU Interface
 Specification, section 4.2).
 
+A 125 MHz grade, a new layout with revision B's function in the same outline
+and pins, is described in section 8.
+
 2  Pins
 =======
 
@@ -348,3 +351,191 @@ views' functional report does not list.
 The written SDC files refer the port budgets to one register clock pin of
 each clock (``-reference_pin``), chosen at the slow corner, and can be read
 without the procedure file that the mode constraints source.
+
+8  125 MHz Grade
+================
+
+The 125 MHz grade (sign-off level ``mru125``, top cell ``mru``) is a new
+layout of revision B's function that runs ``clk_px`` at 8.0 ns. It has the
+die, the SRAM macros' places, the pins, the pin order and the supply pins of
+the 100 MHz block, so it takes the same place on the chip and section 2 holds
+for it. The routed grade contains the ten SRAM macros and 37,686 placed
+standard cells by the sign-off command's count, 724 of them spare cells
+(run grade-3). REVISION at offset 0x20 reads 0x02, so software can tell the
+grade from revision B (MRU Interface Specification, section 4.2). The
+register map, protocols, resets and test ports are those of revision B.
+
+8.1  Drop-in
+------------
+
+Two checks hold the grade to the 100 MHz block. The sign-off command's
+frozen check compares the grade's ports, pins, pin order and outline with the
+routed DEF of the 100 MHz base of the same build, and all four passed with no
+change (sign-off report, run grade-3). ``make grade-drop-in`` holds the
+grade's routed DEF to release 2.0's outline and pins, which
+``tests/drop_in/release2_pins.def`` keeps from the routed base of run
+release-7, with internal net names left out. It compares pin names,
+directions, layers, shapes and places, the supply pins and the die area. It
+passed in run grade-3 and failed, as it must, on a copy of the reference with
+the first ``VDD`` pin moved by 2.52 um.
+
+Neither check covers the macros, the abstract's obstructions or the timing
+views. In the routed DEF of run grade-3 the ten macros have the places and
+orientations of the 100 MHz base's routed DEF of the same build, by a
+comparison of the two files. The grade's abstract obstructs the whole outline
+on Metal1 to TopMetal2 as in section 7.2, but it is a file of its own and
+the timing views differ from those of either revision. The chip must
+therefore take the grade's LEF, models, parasitics and constraints together
+with its GDS, and not mix them with the 100 MHz views.
+
+8.2  Clocks
+-----------
+
+The clocks of the grade are listed below. The resets keep the minimum lengths
+of section 3, which are counted in ``clk_cfg`` periods.
+
+==========  ==============  ============
+Pin         Functional      Scan shift
+==========  ==============  ============
+clk_px      125 MHz         50 ns
+            (8.0 ns)
+clk_cfg     40 MHz          50 ns
+            (25 ns)
+==========  ==============  ============
+
+The mean clock arrival at the registers is given below for each corner, as
+the sign-off command reports it on the routed database of run grade-3. The
+port budgets are timed against it, and the timing views carry the same tree
+as clock tree paths.
+
+===================  ==========  ==========
+Corner               clk_px      clk_cfg
+===================  ==========  ==========
+slow, 1.08 V, 125 C  1.463 ns    0.384 ns
+typ, 1.20 V, 25 C    0.968 ns    0.247 ns
+fast, 1.32 V, -40 C  0.684 ns    0.168 ns
+===================  ==========  ==========
+
+The sign-off command takes the slow corner's ``clk_px`` mean as the block's
+insertion delay and reads 122 ps of register skew (sign-off report, run
+grade-3). At the slow corner every ``clk_px`` port register lies within 56 ps
+of the mean and every ``clk_cfg`` port register within 6 ps, by its port
+skew.
+
+The clock pin of the sort memory leaves the tree ahead of its 96 capture
+registers and arrives about 0.75 ns (748 ps) before their mean arrival at the
+slow corner, by the own clock check of run grade-3. The lead lets the
+memory's read fit the period (MRU Specification, section 12.3). It lies
+inside the block and does not show at the pins, but the netlist and
+parasitics of the views carry it, and the worst setup path in the views'
+reports is the sort memory's read (section 8.5).
+
+8.3  Port timing
+----------------
+
+The grade keeps the external delays, drivers and loads of section 5 in
+nanoseconds, because the neighbours' delays and wires do not get faster at
+125 MHz. Only the maximum delay of the reset inputs is reduced, to 8 ns. The
+time that the budgets leave inside the block at 8 ns is derived in the MRU
+Specification, section 12.5. It is compared below with the worst slack of
+each interface in the timing reports of the grade's views (run grade-3), with
+setup at the slow corner and hold at the fast corner in functional mode.
+
+==============================  =======  ===========  ==============  ==============
+Interface                       Budget   Left inside  Setup, slow     Hold, fast
+==============================  =======  ===========  ==============  ==============
+ROI stream in                   4.5 ns   3.2 ns       0.874 ns        0.143 ns
+``roi_ready`` out               4.5 ns   3.2 ns       1.843 ns        0.320 ns
+``res_ready`` in                4.0 ns   3.7 ns       1.280 ns        0.161 ns
+Result stream out               4.0 ns   3.7 ns       2.743 ns        0.158 ns
+Pass-through in                 5.5 ns   2.2 ns       1.205 ns        0.114 ns
+Pass-through out                5.0 ns   2.7 ns       1.735 ns        0.136 ns
+Register port in                12 ns    12.7 ns      9.856 ns        0.129 ns
+Register port and irq out       12 ns    12.7 ns      11.354 ns       0.131 ns
+Reset inputs (max delay)        8 ns     8 ns         7.113 ns        none
+==============================  =======  ===========  ==============  ==============
+
+In shift mode the worst port setup slack, the reset inputs aside, is
+26.856 ns at the slow corner and the worst port hold slack 0.114 ns at the
+fast corner (timing reports of the views, run grade-3).
+
+The sign-off command's timing, which covers both modes, passed with a worst
+slack of 0.161 ns in setup and 0.058 ns in hold (sign-off report, run
+grade-3). That hold path runs at the fast corner from ``scan_in[6]`` into the
+scan input of a node-bank register, where the views' reports give 0.218 ns
+for the scan inputs. The two timings refer the ``clk_px`` budgets to
+different register clock pins, and the difference was not traced further.
+
+8.4  Power and IR drop
+----------------------
+
+The power of the reference workload at 8 ns is given below. The sign-off
+command computed it in run grade-3 at the typical corner in functional mode,
+from the activity of the grade's testbench run. That run has no cell delays,
+so glitch power is left out. The total is within the grade's limit of
+32.5 mW.
+
+=====================  ==========
+Group                  Power
+=====================  ==========
+Clock tree             3.91 mW
+Registers              8.80 mW
+Combinational logic    3.18 mW
+SRAM macros            9.63 mW
+Total                  25.52 mW
+=====================  ==========
+
+Of the total, 19.66 mW is internal power, 5.85 mW switching power and
+0.01 mW leakage. The run takes 265.9 us and 6.78 uJ (sign-off report, run
+grade-3).
+
+The static IR drop is given below against the limit of 3% per rail and the
+block's share of section 6.1. The sign-off command measured it in run grade-3
+with the workload's activity and each TopMetal2 strap fed at both ends
+(56 points on ``VDD``, 58 on ``VSS``).
+
+=====  ========  ============  ===============
+Rail   Drop      Of 1.2 V      Of block share
+=====  ========  ============  ===============
+VDD    1.18 mV   0.098%        5%
+VSS    1.19 mV   0.099%        6%
+=====  ========  ============  ===============
+
+The IR-drop report of the views, with the default activity of section 6.1,
+gives 68.0 mW and a worst drop of 6.04 mV on ``VDD`` and 5.98 mV on
+``VSS``, 28% of the block share (run grade-3).
+
+8.5  Hand-off views
+-------------------
+
+The grade's views are built and read back by the targets below. The folder
+holds the files of section 7.2 under the same names, with the constraints of
+the grade's modes at 8.0 ns and 50 ns, and section 7.3 applies to them.
+
+==========  ===============================================================
+Item        Grade
+==========  ===============================================================
+Database    ``build/grade125/flow/orfs/results/ihp-sg13g2/mru/base/``
+            ``6_final.odb``
+Build       ``make grade-views``
+Read-back   ``make grade-views-check``
+Folder      ``build/views/grade125``
+==========  ===============================================================
+
+The views were built from the routed database of run grade-3 and read back.
+The read-back logs of the grade's models give the figures below, taken as in
+section 7.3. They differ from those of the 100 MHz block, so the chip must
+time the grade with its own models.
+
+=========  ==============================  =======================
+Corner     ``clk_px`` to ``res_data[0]``   ``roi_data[0]`` setup
+=========  ==============================  =======================
+slow       2.069 ns                        -0.032 ns
+typical    1.303 ns                        -0.093 ns
+fast       0.867 ns                        -0.113 ns
+=========  ==============================  =======================
+
+In the timing reports of the views, the worst setup slack at the slow corner
+is 0.133 ns on the sort memory's read (sign-off 0.161 ns), and the worst hold
+slack at the fast corner is 0.088 ns into a mask input of a node bank's
+macro (run grade-3).
