@@ -79,4 +79,7 @@ mutants-4       4b11d44  grade RTL bench  --        --        --      --        
 grade-1         4b11d44  sign-off, 125    +0.304    0.00      +0.058  0         0    631,160     ``grade-1.rst``
 grade-2         4b11d44  sign-off, 125    +0.326    0.00      +0.071  0         0    631,086     ``grade-2.rst``
 grade-3         4b388ee  sign-off, 125    +0.161    0.00      +0.058  0         0    624,610     ``grade-3.rst``
+release-8       226e6d0  sign-off         +1.299    0.00      +0.030  0         0    627,583     ``release-8.rst``
+release-8       226e6d0  sign-off, B      +0.142    0.00      +0.030  0         0    627,583     ``release-8.rst``
+release-8       226e6d0  sign-off, 125    +0.161    0.00      +0.058  0         0    624,614     ``release-8.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
