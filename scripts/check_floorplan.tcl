@@ -44,6 +44,43 @@ proc setting {file name} {
 }
 
 # ----------------------------------------------------------------------------
+# Placed input only
+# ----------------------------------------------------------------------------
+
+# A DEF of a later stage is refused, because the check would report false
+# faults on it. The chain trace passes plain buffers only, while the clock
+# tree stage puts delay cells and inverter pairs on scan nets, and the final
+# DEF is written without the routing blockages that the router kept.
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+
+set clock_drivers {}
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK} || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![string match *gcp* [[[$driver getInst] getMaster] getName]]} {
+      dict set clock_drivers [[$driver getInst] getName] 1
+    }
+  }
+}
+
+if {$routed_nets || [dict size $clock_drivers] || $unplaced} {
+  puts "Error: check_floorplan judges a placed DEF only, and $::env(PLACED_DEF) holds\
+    $routed_nets routed signal nets, [dict size $clock_drivers] cells other than clock gates\
+    driving clock pins and $unplaced unplaced cells"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
 
