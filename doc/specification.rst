@@ -1476,16 +1476,27 @@ later fixes can be metal-only changes.
 
 The grade keeps revision B's longest-wait compare. In the grade's layout the
 placer puts each thread's wait counter 814 to 1,109 um from the mean place
-of its thread's other registers, towards the west bank ports, without the
-placement boxes of section 7.7 (run grade-3). Two fixes were tried and
-dropped. A copy of the longest-wait register beside each thread, compared
-with the thread's counter so that only one bit a thread crosses the block,
-left the counters 756 to 1,113 um away (run grade-2), so the compare is not
-what holds them there in this layout. Holding the counters in a fixed box of
-the centre band brought them to 447 to 515 um, but the register skew rose
-to 197 ps (run grade-2). The pull that remains was not traced. The
-counters' paths keep at least 1.2 ns of setup slack at 8 ns, so the
-distance costs no timing, but it is not the intended place.
+of its thread's other registers, in the IO column west of the sort memory,
+without the placement boxes of section 7.7 (run grade-3). A counter is tied
+to its thread only by the thread's gated clock and the clear, while each of
+its sixteen bits feeds a gate of the compare beside ``max_wait``. The placer
+pulls on a net with the same force whatever its length, so the compare
+wins, and the whole longest-wait group, the bank ports' wait registers
+included, settles in the IO column, the least filled part of the core (run
+wait-1). With the compare cut in a trial the counters still floated 739 to
+1,154 um away, which fits the copies of the longest-wait register beside
+each thread leaving them 756 to 1,113 um away (run grade-2).
+
+The boxes of section 7.7, or a weight of 24, 32 or 64 on each thread's
+gated clock in global placement, brought the counters within 104 to 352 um
+with no loss of routed setup slack. The grade's clock tree meets its targets
+only on some placement seeds, with or without them. The flow's seed passes
+without the weight and fails with it, and three other seeds fail without it
+(run wait-1). The grade therefore places the counters without boxes or
+weights. A fixed box in the centre band had raised the register skew to
+197 ps (run grade-2). The counters' paths keep at least 1.2 ns of setup
+slack at 8 ns, so the distance costs no timing, but it is not the intended
+place.
 
 12.8  Drop-in
 -------------
