@@ -162,8 +162,14 @@ $(GLOBAL): $(CLOCK_TREE) $(ROUTE_FILES)
 route: $(ROUTED)
 
 # After detailed routing, gates of drive 1 loaded near their limit are sized
-# up and only their nets are routed again (flow/route_repair.tcl).
-$(ROUTED): $(GLOBAL) flow/decap.tcl flow/route_repair.tcl flow/parasitics.tcl
+# up and only their nets are routed again (flow/route_repair.tcl). The clock
+# stages are then sized until the registers' spread at the slow corner's
+# extraction is within CLOCK_BALANCE_SKEW (ns), or left as built where it is
+# empty (flow/clock_balance.tcl).
+CLOCK_BALANCE_SKEW ?= 0.125
+CLOCK_RULES         = $(FLOW_OUT)/reports/rcx_slow.rules
+
+$(ROUTED): $(GLOBAL) flow/decap.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/parasitics.tcl $(CLOCK_RULES)
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route
 	mkdir -p $(FLOW_OUT)/reports
@@ -173,6 +179,12 @@ $(ROUTED): $(GLOBAL) flow/decap.tcl flow/route_repair.tcl flow/parasitics.tcl
 	  $(call layout_script,flow/route_repair.tcl) > $(FLOW_OUT)/reports/route_repair.log 2>&1 \
 	  || (grep -E '^route_repair|ERROR|Error' $(FLOW_OUT)/reports/route_repair.log | tail -20; rm -f $(RESULTS)/5_2_route.odb; exit 1)
 	grep '^route_repair' $(FLOW_OUT)/reports/route_repair.log
+	$(if $(CLOCK_BALANCE_SKEW),STAGE_DB=$(RESULTS)/5_2_route.odb FUNC_SDC=$(FUNC_SDC) RCX_RULES=$(abspath $(CLOCK_RULES)) \
+	  CLOCK_BALANCE_SKEW=$(CLOCK_BALANCE_SKEW) REPAIR_THREADS=$(LAYOUT_CORES) REPAIR_REPORTS=$(abspath $(FLOW_OUT)/reports) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(call layout_script,flow/clock_balance.tcl) > $(FLOW_OUT)/reports/clock_balance.log 2>&1 \
+	  || (grep -E '^clock_balance|ERROR|Error' $(FLOW_OUT)/reports/clock_balance.log | tail -20; rm -f $(RESULTS)/5_2_route.odb; exit 1))
+	$(if $(CLOCK_BALANCE_SKEW),grep -E '^clock_balance: (round|window|earliest|[0-9]+ clock)' $(FLOW_OUT)/reports/clock_balance.log)
 	$(call save_def,5_2_route)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_def,5_route)
@@ -201,7 +213,6 @@ picture: $(FINAL_GDS)
 # rules that the views take (views.mk), as the sign-off command's slow
 # corner reads them.
 CLOCK_TARGETS ?= flow/clock_targets.tcl
-CLOCK_RULES    = $(FLOW_OUT)/reports/rcx_slow.rules
 
 $(CLOCK_RULES): flow/scale_rules.py
 	mkdir -p $(@D)

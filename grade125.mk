@@ -16,7 +16,7 @@ GRADE_HOP_RESERVE = 0.30
 # RTL, constraints and layout settings.
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(GRADE_OUT)/flow RTL_LIST=$(GRADE_RTL_LIST) \
   FUNC_SDC=constraints/mru125_func.sdc FLOW_CONFIG=flow/config125.mk CONFIG=$(GRADE_CONFIG) \
-  HOP_RESERVE_NS=$(GRADE_HOP_RESERVE) CLOCK_TARGETS=flow/clock_targets125.tcl
+  HOP_RESERVE_NS=$(GRADE_HOP_RESERVE) CLOCK_TARGETS=flow/clock_targets125.tcl CLOCK_BALANCE_SKEW=
 
 .PHONY: grade-sources grade-place grade-gds grade-equiv grade-early grade-check-floorplan grade-checks grade-drop-in \
         grade-bench grade-views grade-views-check signoff-125
