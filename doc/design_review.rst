@@ -459,3 +459,253 @@ would have been.
      - None needed for timing. Section 12.4 budgets the enable pins apart.
      - Own hop check (worst end ``A_ADDR``, 1.021 ns) and sign-off setup
        (run grade-2).
+
+5  Clock Balance Review
+=======================
+
+The routed clock balance step of the 100 MHz base (MRU Specification,
+section 9.1) was reviewed against the requirements and the MRU Architecture
+by a reviewer with no part in it. The step, the make changes, the own clock
+check and the ECO stage's leaf rules were read, and two balanced builds of
+release 2.0's placement were examined: build A, with the step's first form
+that counted registers alone, and build B, with the step as released,
+which counts the SRAM clock pins too. Build B was judged by the whole
+sign-off command (SIGNOFF PASS, 30 checks) and revision B on it by the
+command's equivalence, frozen and timing checks. Build B gave the same
+step log and own check lines as the release run (run release-9). The
+review built no layout and did not run the sign-off command. Its own runs
+are listed below, with scripts that were not kept.
+
+==========  ===================================================================
+Run         Content
+==========  ===================================================================
+review-c1   Hold slack per endpoint at ``fast_1p32V_m40C``, func and shift,
+            from the sign-off command's ``sta.tsv`` (``compare_hold.py``):
+            release 2.0 base against build A and build B, and
+            an older sign-off report of the working build against both
+review-c2   Register arrival spread per corner from the ``sink`` rows of
+            ``sta.tsv`` (release 2.0, build A, build B), with and
+            without the east pass-through stage
+review-c3   Open timer on the sign-off command's database, SPEF and Liberty
+            files of each corner: SRAM clock arrivals against the mean of
+            their capture registers (``sram_offsets.tcl``), nine runs
+review-c4   Open timer: hold path to ``g_bank[2]`` ``A_BM[28]`` at the fast
+            corner in the older report
+            and build A (``paths.tcl``)
+review-c5   DEF reading (``tree.py``, ``sized.py``): every cell whose master
+            differs between release 2.0 and build B, its gate and
+            registers, and the clock path of each leaf that revision B used
+review-c6   Open timer at the slow corner: slews and loads of the sized
+            stages and of revision B's leaves (``leaf_slew.tcl``,
+            ``net_caps.tcl``), and the kit's Liberty tables for a leaf with
+            eight sinks (``lib_slew.py``)
+review-c7   Reading of the step's and the own check's logs, ``eco.log`` of
+            both builds, revision B's sign-off timing, the full sign-off run log
+            and ``report.json`` figures, and the make prerequisites and file
+            times of both grades
+==========  ===================================================================
+
+The findings are listed below, faults first. A case that holds is written as
+the question that was checked, and its severity is that of the fault it
+would have been.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The step balances the slow corner alone, and the final script makes
+       the other corners worse. On build B the sign-off arrivals spread
+       138.5 ps slow, 157.0 ps typical and 159.5 ps fast, and the full
+       sign-off run gives ``clock_skew_ns`` 0.1595 ns (largest over its
+       corners) against the 150 ps target, with SIGNOFF PASS, since no
+       locked limit holds the skew. The earlier script (build A) read
+       138.5, 147.1 and 156.4 ps. The two builds' sized stages differ in
+       two. build A took ``clkbuf_7_2_0_clk_px`` buf_8 to buf_4 (9.5 ps
+       less outside the window) and build B took
+       ``clkbuf_5_7__f_clk_px`` buf_8 to buf_16 (1.9 ps). Between the
+       builds 711 register arrivals differ at the slow corner by -55.9 to
+       +5.5 ps, and the slow spread stays 138.5 ps, because the window
+       costs nothing inside it. The 75 bank-port registers of banks 1 to 3
+       arrive 20 to 56 ps earlier on build B, and at the typical corner
+       ``g_bank[2].u_port.rdata[19]`` became the earliest register (0.954
+       ns, 0.984 ns on build A). At the fast corner the east pass-through
+       stage binds. Its latest register reads 0.807 ns against 0.760 ns for
+       every other register, and the spread without it is 112.6 ps.
+     - medium
+     - Not fixed in release 3.1. The target is set at the slow corner's
+       extraction, where the own check reads 138 ps. The typical and fast
+       figures are listed in the README's weaknesses and in section 9.1
+       with their cause. Balancing at all corners needs per-corner arrivals
+       in one session of the step, which was not built.
+     - Sign-off timing of a balanced build, ``sink`` rows at all three
+       corners (review-c2). The own check at the typical and fast corners.
+   * - C2
+     - Section 9.1 says the step's extraction reads about 4% higher than the
+       own check's and the sign-off command's, so its window leaves them
+       margin. That holds only before balancing (step 180.0 ps, sign-off
+       173.3 ps). After round 3 the step reads 135.8 ps in both builds, and
+       the own check 138 ps and the sign-off command 138.5 ps. The
+       differences vary by pin: the earliest register
+       ``u_reset_px.meta`` reads 1.515 ns in the step and 1.503 ns in the
+       check, the latest 1.650 against 1.641 ns. The script's header also
+       says it times the routes as the sign-off command's slow corner reads
+       them.
+     - low
+     - Done. Section 9.1 no longer claims that margin, and gives the own
+       check's figure as the one judged.
+     - Step's last ``round`` line against ``make clock-report`` on the
+       same DEF.
+   * - C3
+     - The step does not reach its window and says nothing. Both builds
+       end at 135.8 ps after three rounds against 125 ps, the flow goes on
+       (``make.log`` ends ``done 0``), and section 9.1's table gives 125 ps
+       as a limit. The margin left to the 150 ps target at the slow corner
+       is 11.5 ps (sign-off 138.5 ps). Rounds 2 and 3 gained 4.8 and 3.4
+       ps, and from round 2 on the latest register stayed in the east
+       stage at 1.650 ns, so more rounds would not reach the window.
+     - low
+     - Done in the documents. Section 9.1 calls the 125 ps window the
+       step's goal, and the own check's 150 ps the limit. The step's log
+       gives the routed spread of every round and the release run's record
+       quotes it.
+     - ``clock_balance.log`` of each build; the own check.
+   * - C4
+     - The drive floor guards leaves that revision B cannot use. The step
+       keeps drive 2 on any stage above a ``g_thread`` or ``g_bank``
+       register, but revision B's loss counts join only leaves behind the
+       engine's phase gate alone (section 10). On build B the floor
+       held ``clkbuf_leaf_2__00365_`` (thread 2's gate, inv_4 to inv_2) and
+       ``clkbuf_0__00367_`` (thread 0's gate, inv_4 to inv_2). The seven
+       leaves that revision B used (``clkbuf_leaf_150``, ``152``, ``156``,
+       ``164``, ``169``, ``187`` and ``214__00368_``) hold no thread or
+       bank-port register, so the floor never applied to them, and three
+       of them are drive 1 already. None of them was sized in either build.
+       From the kit's slow Liberty, a drive-1 inverter with eight sinks
+       (about 36 fF) gives 0.235 ns, under the step's 0.30 ns, so no timing
+       fault follows today.
+     - low
+     - Not changed. Section 9.1 states which leaves the floor covers, and
+       that revision B's leaves behind the engine's phase gate were not
+       sized. A drive-1 leaf with eight sinks stays under the step's slew
+       limit.
+     - Own check's slot lines; revision B's ``eco_chains`` lines against
+       the step's sized list.
+   * - C5
+     - ``flow.mk`` adds ``flow/clock_balance.tcl`` and the slow rules file
+       to the routed DEF's prerequisites for both grades, although the
+       grade passes ``CLOCK_BALANCE_SKEW`` empty. In run release-8's build the
+       grade's rules file (18:11:47) is newer than its ``5_route.def``
+       (18:11:32), because the clock report built it after routing, and
+       the script is newer than both. The next make of that tree therefore
+       routes the grade again with its repair, final stage, views and
+       sign-off. Whether the DEF comes back equal was not run.
+     - low
+     - Listed. The grade's DEF of the release run is compared with that
+       of run release-8 (run release-9).
+     - ``make -q`` of the grade's route in an existing build tree; md5 of
+       the grade's DEF after ``make signoff``.
+   * - C6
+     - The ECO stage's ``eco-report`` target runs
+       ``signoff run signoff/mru_eco.toml ... --out build/eco-signoff``
+       whatever the build folder. In build A it therefore signed off the
+       revision B of ``build/`` (the working build), wrote over
+       the working build's ``eco-signoff`` folder, and failed on that database
+       (``rebuffer13817/X`` 306.7 fF against 300 fF), so ``eco.log`` ended
+       ``done 2``. Revision B on the balanced base was judged only through
+       a hand-written configuration (a configuration written for the trial).
+     - low
+     - Listed. Trial builds outside ``build/`` must run the ECO sign-off
+       with a configuration of their own.
+     - ``make eco-report`` with ``BUILD`` outside ``build/``.
+   * - C7
+     - Does the step take hold margin at the fast corner? Against the
+       release 2.0 base, the worst hold slack rises from +0.0303 to +0.0411
+       ns in both builds and both modes. The largest loss is 46.0 ps on
+       ``u_union.table_group[4]/D`` from ``table_next[2]`` (0.383 to 0.337
+       ns). Pass-through stages: worst move 17.0 ps
+       (``pt_out_data[101]/SCD``, 0.187 to 0.170 ns), worst slack +0.0411
+       ns. SRAM inputs: ``g_bank[6]`` ``A_DIN[3]`` 0.104 to 0.083 ns and
+       ``g_bank[7]`` ``A_DIN[2]`` 0.264 to 0.243 ns on build B, worst
+       +0.0621 ns unchanged. Scan inputs: worst move 34.1 ps
+       (``u_union.table_root[40]/SCD``, 0.153 to 0.119 ns). Endpoints under
+       0.15 ns: 570 before, 606 (build A) and 593 (build B). Note
+       that an older sign-off report of the working build was timed on an older DEF with
+       ``rebuffer13817`` at buf_1. Against it, bank 2's ``A_BM`` inputs
+       lose up to 324 ps (0.447 to 0.123 ns), which comes from the route
+       repair's buf_2, not from the step.
+     - high
+     - None needed.
+     - Sign-off hold at the fast corner, func and shift (review-c1, c4).
+   * - C8
+     - Do the SRAM clock offsets hold at every corner after balancing?
+       Offsets from the mean of their capture registers, release 2.0 /
+       build A / build B: slow -39.0 to +52.3 / -13.9 to +52.1 /
+       -36.4 to +52.1 ps, typical -37.9 to +25.2 / -24.1 to +21.9 / -36.1
+       to +21.9 ps, fast -33.5 to +15.6 / -26.3 to +14.0 / -32.5 to +14.0
+       ps. Every offset lies within +-100 ps. The largest are the
+       histogram memory's +52 ps and bank 1's -39 ps, both at the slow
+       corner.
+     - medium
+     - None needed.
+     - Own check at the slow corner; review-c3 at all three.
+   * - C9
+     - Does revision B still find its leaf slots and meet timing on the
+       balanced base? The own check reads 365 free engine-clock slots in
+       the guard area and 190 within 100 um of a spare flop, 8 needed, as
+       on release 2.0. Of the leaves that revision B used, only
+       ``clkbuf_leaf_214__00368_`` lies under a sized stage
+       (``clkbuf_6_37__f__00368_``, inv_8 to inv_16, faster). The two
+       thread-gate stages sized down to drive 2 read 0.089 ns
+       (``clkbuf_leaf_2__00365_``, 5 sinks) and 0.155 ns
+       (``clkbuf_0__00367_``) at the slow corner, and an inv_2 with eight
+       sinks gives 0.125 ns from the Liberty tables. Revision B's worst
+       setup slack is +0.142 ns on release 2.0, +0.144 ns on build A
+       and +0.135 ns on build B, on the same path (thread 3's address
+       to thread 2's ``wait_count[0]``). Hold is +0.041 ns on both.
+     - medium
+     - None needed.
+     - Own check's slot lines; revision B's sign-off timing.
+   * - C10
+     - Is the step repeatable, and does a round ever make things worse?
+       Round 1 of both builds gave the same lines (180.0 ps, same window,
+       same ten steps), and after the same round-1 steps both read 144.0
+       ps routed. The routed spreads fell in every round (180.0, 144.0,
+       139.2, 135.8 ps) and each round's routed figure came within 1.5 ps
+       of the step's estimate. On build B the router ended every round
+       with 0 violations (19, 3 and 0 in round 1, 1 and 0 in round 2, 6 and
+       0 in round 3), and the antenna report is empty. Ties go to the first candidate in
+       a fixed order. The script keeps no earlier round to fall back to
+       and reads no violation count from the router, so neither case was
+       exercised here.
+     - medium
+     - None needed.
+     - ``clock_balance.log`` of each balanced build.
+   * - C11
+     - Do the base's other clock and timing targets hold? Own check on
+       build B: insertion 1.503 to 1.641 ns (1.7 ns), largest leaf 8
+       and 6 in the thread and bank-port areas, PASS. Sign-off worst setup
+       at the slow corner stays +1.299 ns and hop cycle 1 keeps 3.411 ns.
+       The largest setup loss in the base is 78.4 ps on a scan input with
+       8.7 ns of slack. The eight sized stages measured in review-c6 have
+       slews of 0.156 ns or less at the slow corner.
+     - medium
+     - None needed.
+     - Own check; sign-off timing; review-c6.
+   * - C12
+     - Can the step reach the 125 MHz grade's layout or its sort memory's
+       early clock? The grade's make passes ``CLOCK_BALANCE_SKEW=`` on the
+       command line, which overrides ``?=`` and the environment, so both
+       ``$(if ...)`` lines of the recipe expand to nothing and the step
+       does not run. The step would otherwise pull the sort memory's clock
+       pin into its window, since it has no per-memory window like the own
+       check's. This was read, not run.
+     - high
+     - None needed.
+     - ``grade125/flow/reports`` holds no ``clock_balance.log`` after a
+       grade build; the grade's own check of the sort memory's window.

@@ -84,4 +84,6 @@ release-8       226e6d0  sign-off, B      +0.142    0.00      +0.030  0         
 release-8       226e6d0  sign-off, 125    +0.161    0.00      +0.058  0         0    624,614     ``release-8.rst``
 floorplan-1     68116d0  floorplan check  --        --        --      --        --   --          ``floorplan-1.rst``
 wait-1          5df2c8d  GDS, 125 trial   +0.205    0.00      +0.057  0         0    --          ``wait-1.rst``
+skew-5          35258a7  sign-off         +1.299    0.00      +0.041  0         0    627,720     ``skew-5.rst``
+skew-6          35258a7  sign-off timing  +1.267    0.00      +0.068  --        --   --          ``skew-6.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
