@@ -13,14 +13,17 @@ MRU Integration Notes
 The MRU is a hard block of one flat level (``mru``) in IHP SG13G2, with a die
 of 2,176.32 x 1,459.08 um that was fixed at RTL freeze. It contains ten SRAM
 macros and 38,254 placed standard cells, by the sign-off command's count on
-the routed database of run release-7. They include 736 spare cells and the
+the routed database of run release-9. They include 736 spare cells and the
 255 tie cells of their inputs, as the spare placement of the same run
 reports them. It is closed at 100 MHz at the slow corner.
 The ISP's 137-bit write bus to the frame-buffer controller crosses the block
 from west to east through two register stages. Signals use Metal1 to Metal5,
 and TopMetal1 and TopMetal2 carry the block's power grid, so the chip routes
 no signals over the block. Ports and protocols are specified in the MRU
-Interface Specification.
+Interface Specification. Release 3.1 differs from release 2.0 only in the
+``clk_px`` tree, where 18 buffers and inverters were resized after detailed
+routing to narrow the register skew. Its placement, pins, macros and power
+grid are those of release 2.0.
 
 Two revisions are delivered. Revision B adds a starvation guard to the bank
 arbiters as a metal-only change on the base's spare cells. It adds, moves,
@@ -30,7 +33,7 @@ both. Its clock tree differs only in the eight spare flops of its loss
 counts, which join existing register leaves. The sign-off command's frozen
 check of revision B, which includes ``base_layers`` along with the ports,
 pins, pin order, outline and clock tree (the spare flops excepted), passed
-(run release-7). Revision B also adds the read-only
+(run release-9). Revision B also adds the read-only
 REVISION register at offset 0x20, which reads 1 on revision B and 0 on the
 base, so software can tell which revision it runs on (MRU Interface
 Specification, section 4.2).
@@ -104,23 +107,23 @@ The mean clock arrival at the registers, which the chip uses to balance the
 neighbours against the block, is given below for each corner and revision.
 It is the mean arrival that the sign-off command reports for each clock,
 against which it also measures the port skew, on the routed databases of
-run release-7. The timing views carry the same tree as clock tree paths.
+run release-9. The timing views carry the same tree as clock tree paths.
 
 ===================  ==========  ==========  ============  ============
 Corner               clk_px,     clk_cfg,    clk_px,       clk_cfg,
                      base        base        revision B    revision B
 ===================  ==========  ==========  ============  ============
-slow, 1.08 V, 125 C  1.546 ns    0.339 ns    1.547 ns      0.339 ns
-typ, 1.20 V, 25 C    1.005 ns    0.216 ns    1.005 ns      0.216 ns
-fast, 1.32 V, -40 C  0.701 ns    0.147 ns    0.701 ns      0.147 ns
+slow, 1.08 V, 125 C  1.556 ns    0.339 ns    1.556 ns      0.339 ns
+typ, 1.20 V, 25 C    1.012 ns    0.216 ns    1.012 ns      0.216 ns
+fast, 1.32 V, -40 C  0.706 ns    0.147 ns    0.706 ns      0.147 ns
 ===================  ==========  ==========  ============  ============
 
-At the slow corner every ``clk_px`` port register lies within 104 ps of that
-mean on the base and within 103 ps on revision B, by the sign-off command's
-port skew (run release-7). The mean ``clk_px`` arrival of revision B is
+At the slow corner every ``clk_px`` port register lies within 86 ps of that
+mean on the base and within 85 ps on revision B, by the sign-off command's
+port skew (run release-9). The mean ``clk_px`` arrival of revision B is
 0.6 ps later than that of the base at the slow corner and less than 0.4 ps
 later at the others, and its ``clk_cfg`` arrival differs by less than 1 ps
-(run release-7).
+(run release-9).
 
 4  Pass-Through
 ===============
@@ -154,48 +157,48 @@ all                           both      shift  20 ns        20 ns
 The chip must meet the same figures from its side. The time that these
 budgets leave inside the block is derived in the MRU Specification, section
 9.2. It is compared below with the worst slack of each interface in the
-timing reports of the base revision's views (run release-7), with setup at the
+timing reports of the base revision's views (run release-9), with setup at the
 slow corner and hold at the fast corner in functional mode.
 
 ==============================  =======  ===========  ==============  ==============
 Interface                       Budget   Left inside  Setup, slow     Hold, fast
 ==============================  =======  ===========  ==============  ==============
-ROI stream in                   4.5 ns   5.2 ns       2.737 ns        0.101 ns
-``roi_ready`` out               4.5 ns   5.2 ns       3.860 ns        0.281 ns
-``res_ready`` in                4.0 ns   5.7 ns       2.835 ns        0.148 ns
-Result stream out               4.0 ns   5.7 ns       4.762 ns        0.159 ns
-Pass-through in                 5.5 ns   4.2 ns       3.175 ns        0.104 ns
-Pass-through out                5.0 ns   4.7 ns       3.750 ns        0.139 ns
+ROI stream in                   4.5 ns   5.2 ns       2.727 ns        0.105 ns
+``roi_ready`` out               4.5 ns   5.2 ns       3.869 ns        0.272 ns
+``res_ready`` in                4.0 ns   5.7 ns       2.825 ns        0.152 ns
+Result stream out               4.0 ns   5.7 ns       4.837 ns        0.150 ns
+Pass-through in                 5.5 ns   4.2 ns       3.165 ns        0.108 ns
+Pass-through out                5.0 ns   4.7 ns       3.737 ns        0.115 ns
 Register port in                12 ns    12.7 ns      10.036 ns       0.127 ns
 Register port and irq out       12 ns    12.7 ns      11.479 ns       0.134 ns
 Reset inputs (max delay)        10 ns    10 ns        8.904 ns        none
 ==============================  =======  ===========  ==============  ==============
 
 In shift mode the worst port setup slack of the base, the reset inputs
-aside, is 26.835 ns at the slow corner and the worst port hold slack
-0.101 ns at the fast corner (run release-7).
+aside, is 26.825 ns at the slow corner and the worst port hold slack
+0.105 ns at the fast corner (run release-9).
 
 Revision B has the same budgets. Its port slack is given below, from the
-timing reports of its views (run release-7), read as for the base.
+timing reports of its views (run release-9), read as for the base.
 
 ==============================  ==============  ==============
 Interface                       Setup, slow     Hold, fast
 ==============================  ==============  ==============
-ROI stream in                   2.735 ns        0.101 ns
-``roi_ready`` out               3.861 ns        0.276 ns
-``res_ready`` in                2.834 ns        0.148 ns
-Result stream out               4.763 ns        0.154 ns
-Pass-through in                 3.173 ns        0.104 ns
-Pass-through out                3.750 ns        0.134 ns
+ROI stream in                   2.725 ns        0.105 ns
+``roi_ready`` out               3.851 ns        0.276 ns
+``res_ready`` in                2.824 ns        0.152 ns
+Result stream out               4.753 ns        0.154 ns
+Pass-through in                 3.164 ns        0.108 ns
+Pass-through out                3.737 ns        0.120 ns
 Register port in                9.905 ns        0.127 ns
 Register port and irq out       11.479 ns       0.134 ns
 Reset inputs (maximum delay)    8.904 ns        --
 ==============================  ==============  ==============
 
 In shift mode the worst port setup slack of revision B, the reset inputs
-aside, is 26.834 ns at the slow corner and the worst port hold slack
-0.101 ns at the fast corner (run release-7). The sign-off command's timing
-of revision B, which covers both modes, passed (run release-7).
+aside, is 26.824 ns at the slow corner and the worst port hold slack
+0.105 ns at the fast corner (run release-9). The sign-off command's timing
+of revision B, which covers both modes, passed (run release-9).
 
 6  Power
 ========
@@ -210,25 +213,25 @@ grid and the block grid, since their drops add. The block's grid is held to
 to those pins within 1% (10.8 mV).
 
 The drop inside the block is compared with that share below. The sign-off
-command measured it on both revisions in run release-7 at the typical corner,
+command measured it on both revisions in run release-9 at the typical corner,
 with the activity of the reference workload and each TopMetal2 strap fed at
 both ends.
 
 =====  ============  =================  =================  ===============
 Rail   Block share   Base               Revision B         Share taken
 =====  ============  =================  =================  ===============
-VDD    21.6 mV       0.826 mV (0.07%)   0.828 mV (0.07%)   4%
-VSS    21.6 mV       0.907 mV (0.08%)   0.912 mV (0.08%)   4%
+VDD    21.6 mV       0.828 mV (0.07%)   0.829 mV (0.07%)   4%
+VSS    21.6 mV       0.919 mV (0.08%)   0.923 mV (0.08%)   4%
 =====  ============  =================  =================  ===============
 
 The IR-drop report of the views feeds the straps at the same points but
 takes the default activity of 0.1 transitions per clock period on every
 input. On the base it gives 66.6 mW, 3.2 times the workload's power, and a
-worst drop of 5.05 mV on ``VDD`` and 4.99 mV on ``VSS``, 23% of the block
-share (run release-7; run views-1 gave 78.1 mW and 4.96 mV on an earlier
-database). On revision B it gives 66.9 mW and a worst drop of 5.13 mV on
-``VDD`` and 5.06 mV on ``VSS``, 24% of the block share (run
-release-7).
+worst drop of 5.05 mV on ``VDD`` and 5.00 mV on ``VSS``, 23% of the block
+share (run release-9). Run views-1 gave 78.1 mW and 4.96 mV on an earlier
+database. On revision B the report gives 67.0 mW and a worst drop of
+5.12 mV on ``VDD`` and 5.06 mV on ``VSS``, 24% of the block share (run
+release-9).
 
 6.2  Workload power
 -------------------
@@ -236,22 +239,22 @@ release-7).
 The power of the reference workload run is given below for both revisions.
 On the base the run takes 332.2 us at 10 ns and holds one job on a 64 x 64
 ROI of 32,853 cycles. On revision B it takes 332.1 us, with a job of 32,839
-cycles. The sign-off command computed the power in run release-7 at the
+cycles. The sign-off command computed the power in run release-9 at the
 typical corner in functional mode, from the activity of each revision's
 testbench run. That run has no cell delays, so glitch power is left out.
 
 =====================  ==========  ============
 Group                  Base        Revision B
 =====================  ==========  ============
-Clock tree             3.36 mW     3.37 mW
+Clock tree             3.42 mW     3.42 mW
 Registers              7.07 mW     7.08 mW
 Combinational logic    2.61 mW     2.62 mW
 SRAM macros            7.71 mW     7.71 mW
-Total                  20.74 mW    20.78 mW
+Total                  20.80 mW    20.84 mW
 =====================  ==========  ============
 
-Of each total, 0.01 mW is leakage. The whole run takes 6.89 uJ on the base
-and 6.90 uJ on revision B (run release-7).
+Of each total, 0.01 mW is leakage. The whole run takes 6.91 uJ on the base
+and 6.92 uJ on revision B (run release-9).
 
 7  Hand-Off Views
 =================
@@ -275,7 +278,7 @@ Revision B  ``build/eco/flow/6_final.odb``                    ``make views-eco``
 
 ``make views-eco`` stops with a message while revision B's folder does not
 exist, and ``make views-eco-check`` reads that folder back. The views of
-release 2.0 were built and read back in run release-7 for both revisions,
+release 3.1 were built and read back in run release-9 for both revisions,
 from the routed base database and from revision B's ECO database of the same
 build.
 
@@ -317,8 +320,8 @@ arcs in the models.
 
 The models hold the block's clock tree as clock tree paths, so the chip must
 time them with propagated clocks. An ideal clock takes the insertion delay
-out of every arc. The read-back of release 2.0's base models in run
-release-7 gave the figures below, at a transition of 0.1 ns on the inputs
+out of every arc. The read-back of release 3.1's base models in run
+release-9 gave the figures below, at a transition of 0.1 ns on the inputs
 and 10 fF on the output. The negative setup times mean that data may arrive
 after the clock edge at the pin, because the block's own clock tree delays
 the capture.
@@ -331,7 +334,7 @@ typical    1.350 ns                        -0.405 ns
 fast       0.893 ns                        -0.285 ns
 =========  ==============================  =======================
 
-Revision B's models give the same figures within 1 ps (run release-7).
+Revision B's models give the same figures within 1 ps (run release-9).
 
 The platform has one set of extraction rules, which are nominal. The
 sign-off command scales their capacitance by 1.12 for the slow corner and
@@ -339,14 +342,15 @@ by 0.88 for the fast corner, and takes the technology LEF's via resistance.
 The views do the same since release 2.0: the slow and fast SPEF files are
 extracted with copies of the rules scaled so (``flow/scale_rules.py``), the
 typical one with the rules as they are. In the timing reports of the views
-of run release-7, the worst setup slack at the slow corner is 1.280 ns in
-the base (sign-off 1.299 ns) and 0.194 ns in revision B (sign-off 0.142
-ns). Before, with the nominal rules at every corner, revision B's views
-read 0.667 ns there, 0.5 ns above sign-off, on the guard's long nets. The
-worst hold slack of the views at the fast corner is 0.070 ns in the base
-and 0.073 ns in revision B, into the node banks' data inputs; the sign-off
-command's 0.030 ns is a path into the pass-through's output stage that the
-views' functional report does not list.
+of run release-9, the worst setup slack at the slow corner is 1.280 ns in
+the base (sign-off 1.299 ns) and 0.181 ns in revision B (sign-off
+0.135 ns). Before release 2.0, with the nominal rules at every corner,
+revision B's views read 0.667 ns there, 0.5 ns above sign-off, on the
+guard's long nets. The worst hold slack of the views at the fast corner is
+0.069 ns in the base and 0.072 ns in revision B, into the node banks' data
+inputs. The sign-off command's 0.041 ns on both revisions is a path into
+the pass-through's output stage that the views' functional report does not
+list.
 
 The written SDC files refer the port budgets to one register clock pin of
 each clock (``-reference_pin``), chosen at the slow corner, and can be read

@@ -1033,57 +1033,101 @@ long wire to the macro loads no other leaf. The tree is sized as follows:
 * The farthest bank clock pin is about 2.5 mm from the clock pin.
 * Stage delays at the slow corner give 1.35 to 1.6 ns, so the insertion target
   is 1.7 ns.
-* The register skew target is 150 ps.
+* The register skew target is 150 ps at the slow corner's extraction.
 
 The tree builder balances on wires estimated from the kit's extraction
 rules. Without them it priced the long trunks about 60 ps slower than routed
 and the short branches of the crowded centre band faster, and the routed
-skew was 176 ps (run skew-1). With them it is 125 ps by the sign-off
-command's figure and the insertion 1.46 to 1.57 ns (run route-3).
+skew was 176 ps (run skew-1). Every clock level above the leaves has double
+width and spacing, and clock nets are routed on Metal3 to Metal5, off the
+crowded Metal2 of the thread and bank-port areas.
 
-Every clock level above the leaves has double width and spacing, and clock
-nets are routed on Metal3 to Metal5, off the crowded Metal2 of the thread
-and bank-port areas. On the kit's nominal extraction the routed skew moved
-between 132 and 169 ps with small changes of placement or repair, while the
-tree builder's own estimate stayed near 80 ps, so it has little margin.
+The builder's estimate still misses the routed tree at the slow corner's
+extraction by 71 to 241 ps register by register (mean 127 ps, run skew-5),
+because the error of each net is its own and grows with each long wire on
+the way. On release 2.0's base the registers spread over 109 ps on the
+estimate and over 173 ps routed. The latest were the east pass-through
+stage, whose gate stands beside the clock pin so that its gated branch runs
+2 mm east on two inverters of drive 16 with 983 and 1,191 um of wire. That
+branch came out 206 ps later than estimated, against 91 ps for the earliest
+register, under a union entry gate near the centre with short wires below
+it. No estimate before routing, with the kit's rules, their slow copy or the
+global routes, came closer than 17 ps (one standard deviation).
+
+The tree is therefore balanced twice. The builder balances on its estimate
+within 70 ps, and after detailed routing a balance step
+(``flow/clock_balance.tcl``) sizes clock buffers and inverters on the
+routed block as the slow corner's extraction reads it. It picks a window of
+125 ps (``CLOCK_BALANCE_SKEW``) that leaves the least time outside it, over
+every register and SRAM clock pin, and moves each pin outside it by one
+drive step of a stage on its path, or of a stage beside one in the other
+direction, keeping the step that takes most time out of the window. Leaves
+in the thread and bank-port areas keep drive 2 at least, and no step may
+raise a clock slew over 0.3 ns. The sized cells are legalised with all
+other cells fixed, and their nets are routed again inside their global
+routes, which kept each net's delay within 1 ps of the timer's estimate
+before routing. A net sent through global routing again came out up to
+44 ps slower. The step repeats for up to three rounds on a new extraction.
+Its extraction prices each pin a few picoseconds apart from the own
+check's, in either direction, so only the own check's figure is judged.
+The floor of drive 2 covers the leaves of the thread and bank-port areas
+that section 10 keeps free slots on. Revision B's loss counts join leaves
+behind the engine's phase gate, which the step may size down to drive 1,
+and such a leaf with eight sinks stays under the step's slew limit.
+
+The levels are held as follows:
+
+====================================  ===========================  ==========
+Level                                 Figure                       Limit
+====================================  ===========================  ==========
+Tree builder, placement estimate      register skew                70 ps goal
+Balance step, routed slow corner      register and SRAM spread     125 ps goal
+Own clock check, routed slow corner   register skew                150 ps
+Own clock check, routed slow corner   insertion                    1.7 ns
+Own clock check, routed slow corner   SRAM pin to its registers    +-100 ps
+====================================  ===========================  ==========
+
+The step does not reach its goal. The east pass-through stage binds the
+window, and no drive step moves it.
+Each inverter of drive 4 at the end of its branch slows its siblings more
+than it speeds itself when sized up, and the two inverters of drive 16
+above them cannot grow. Two ways of placing its gate among its registers
+were tried and dropped (run skew-6). Held in the east stage's region, the
+gate met 125 ps at every corner, but the whole block was placed again and
+revision B then needed more spare buffers than the base holds. Moved after
+placement, it took the builder's insertion delay to 1.8 to 2.1 ns.
 
 The own clock check extracts the routed wires as the sign-off command's
 slow corner does, with the kit's capacitance times 1.12 and the technology
 LEF's via resistance. It takes each register's arrival midway between its
 early and late times, as the sign-off command does, and judges the SRAM
-clock pins apart from the register skew. On release 2.0's base it reads
-the sign-off command's figures (run skew-4):
+clock pins apart from the register skew. Before run skew-4 it extracted
+with the nominal rules and read 141 ps where the sign-off command read
+173 ps. The sign-off command's ``clock_skew_ns`` is the largest spread over
+its three corners. At the fast corner, where wires weigh more against the
+cells, the east stage stands about 50 ps above the 95th percentile of the
+registers, so that figure exceeds the slow corner's. On release 3.1's
+base it reads 160 ps at the fast corner and 157 ps at the typical one,
+where bank 2's read data registers are the earliest. The 150 ps target is
+set at the slow corner's extraction, and the other corners are listed but
+not balanced (MRU Design Review, section 5, finding C1).
 
-==========================================  =================  =============
-Figure (release 2.0 base)                   Measured           Target
-==========================================  =================  =============
-clk_px insertion                            1.476 to 1.650 ns  1.7 ns
-clk_px register skew                        173 ps             150 ps
-Register skew without pass-through stages   146 ps             --
-SRAM clock pin offsets                      -39 to +52 ps      within 100 ps
-==========================================  =================  =============
+The table gives the figures before and after the balance step:
 
-The register skew target is missed by 23 ps. The latest registers are the
-pass-through's output stage at the east edge, at the end of the longest
-trunk.
+==========================================  ==================  ==================
+Figure                                      Release 2.0 base    Release 3.1 base
+==========================================  ==================  ==================
+clk_px insertion, own check                 1.476 to 1.650 ns   1.503 to 1.641 ns
+clk_px register skew, own check             173 ps              138 ps
+SRAM clock pin offsets, own check           -39 to +52 ps       -36 to +52 ps
+Sign-off arrivals, slow corner              173 ps              138.5 ps
+Sign-off arrivals, typical corner           165 ps              157.0 ps
+Sign-off arrivals, fast corner              165 ps              159.5 ps
+Clock stages sized by the balance step      --                  18
+==========================================  ==================  ==================
 
-Before run skew-4 the check extracted with the kit's nominal rules and read
-141 ps on the same layout. The differences from the sign-off command's
-173 ps contribute as follows, each added to the row above:
-
-==========================================  ==========  ==========
-Difference (release-7 layout)               Skew        Change
-==========================================  ==========  ==========
-Own check, nominal rules                    141 ps      --
-Technology LEF's via resistance             141 ps      0
-Capacitance times 1.12                      173 ps      +32 ps
-SRAM clock pins counted in the skew         173 ps      0
-==========================================  ==========  ==========
-
-The extraction scale therefore makes the whole difference. The sign-off
-command also leaves the SRAM clock pins out and takes the mean of early and
-late arrival, in which the 5% derates cancel. The late arrival alone would
-read 182 ps.
+The release 2.0 figures are those of run skew-4 and of run release-8's
+sign-off reports, and the release 3.1 figures those of run release-9.
 
 Leaves carry at most 8 sinks, the Liberty fanout limit, and at most 6 in the
 thread and bank-port areas. Every leaf there keeps two free slots under the

@@ -86,4 +86,7 @@ floorplan-1     68116d0  floorplan check  --        --        --      --        
 wait-1          5df2c8d  GDS, 125 trial   +0.205    0.00      +0.057  0         0    --          ``wait-1.rst``
 skew-5          35258a7  sign-off         +1.299    0.00      +0.041  0         0    627,720     ``skew-5.rst``
 skew-6          35258a7  sign-off timing  +1.267    0.00      +0.068  --        --   --          ``skew-6.rst``
+release-9       35258a7  sign-off         +1.299    0.00      +0.041  0         0    627,719     ``release-9.rst``
+release-9       35258a7  sign-off, B      +0.135    0.00      +0.041  0         0    627,719     ``release-9.rst``
+release-9       35258a7  sign-off, 125    +0.161    0.00      +0.058  0         0    624,614     ``release-9.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================

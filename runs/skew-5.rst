@@ -121,7 +121,7 @@ Figure                           Release 2.0 base    Build A             Build B
 ===============================  ==================  ==================  ==================
 Step's spread by round           --                  180.0 to 135.8 ps   180.0, 144.0,
                                                                          139.2, 135.8 ps
-Stages sized                     --                  18                  19
+Stages sized                     --                  18                  18
 Own check, register skew         173 ps              138 ps              138 ps
 Own check, insertion             1.476 to 1.650 ns   1.503 to 1.641 ns   1.503 to 1.641 ns
 SRAM clock offsets               -39 to +52 ps       -14 to +52 ps       -36 to +52 ps
