@@ -19,7 +19,7 @@ LOGS          = $(ORFS_WORK)/logs/ihp-sg13g2/mru/base
 PLACED        = $(FLOW_OUT)/placed.def
 
 FLOORPLAN_FILES = flow/config.mk $(FLOW_CONFIG) flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/pin_order.tsv \
-                  flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/keepouts.tcl
+                  flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/keepouts.tcl $(LEVEL_FLOORPLAN_FILES)
 PLACE_FILES     = flow/pre_place.tcl flow/post_place.tcl flow/regions.tcl flow/thread_regions.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/reserve.tcl flow/report_place.tcl flow/picture.tcl
 
 # The netlist comes from synthesis, so the stock flow's own synthesis outputs
@@ -89,9 +89,10 @@ $(PLACED): $(RESULTS)/2_floorplan.odb $(PLACE_FILES)
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(PLACED)
-	PLACED_DEF=$(PLACED) openroad -no_init -exit scripts/check_floorplan.tcl > $(FLOW_OUT)/check_floorplan.log 2>&1 \
+	PLACED_DEF=$(PLACED) FLOW_CONFIG=$(FLOW_CONFIG) openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_OUT)/check_floorplan.log 2>&1 \
 	  || (grep -E 'FAIL|Error' $(FLOW_OUT)/check_floorplan.log; exit 1)
-	grep -E '^(core|bank|passthru|scan|check_floorplan)' $(FLOW_OUT)/check_floorplan.log
+	grep -E '^(core|bank|passthru|wait|scan|check_floorplan)' $(FLOW_OUT)/check_floorplan.log
 
 early: $(PLACED)
 	signoff run $(CONFIG) --early $(PLACED)
@@ -121,7 +122,7 @@ equiv: $(if $(filter 6_final,$(EQUIV_STAGE)),$(FINAL_GDS),$(PLACED))
 # Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_FILES   = flow/pre_cts.tcl flow/gate_places.tcl flow/sram_clock_off.tcl flow/post_cts.tcl flow/spares.tcl tools/estimate.tcl
+CTS_FILES   = flow/pre_cts.tcl flow/drop_unloaded.tcl flow/gate_places.tcl flow/sram_clock_off.tcl flow/post_cts.tcl flow/spares.tcl tools/estimate.tcl
 ROUTE_FILES = flow/layers.tcl flow/grt_layers.tcl flow/post_grt.tcl tools/estimate.tcl
 CLOCK_TREE  = $(RESULTS)/4_cts.def
 GLOBAL      = $(RESULTS)/5_1_grt.def
@@ -165,11 +166,13 @@ route: $(ROUTED)
 # up and only their nets are routed again (flow/route_repair.tcl). The clock
 # stages are then sized until the registers' spread at the slow corner's
 # extraction is within CLOCK_BALANCE_SKEW (ns), or left as built where it is
-# empty (flow/clock_balance.tcl).
+# empty (flow/clock_balance.tcl). Only a level that runs the step depends on
+# its script and rules.
 CLOCK_BALANCE_SKEW ?= 0.125
 CLOCK_RULES         = $(FLOW_OUT)/reports/rcx_slow.rules
+BALANCE_FILES       = $(if $(CLOCK_BALANCE_SKEW),flow/clock_balance.tcl $(CLOCK_RULES))
 
-$(ROUTED): $(GLOBAL) flow/decap.tcl flow/route_repair.tcl flow/clock_balance.tcl flow/parasitics.tcl $(CLOCK_RULES)
+$(ROUTED): $(GLOBAL) flow/decap.tcl flow/route_repair.tcl flow/parasitics.tcl $(BALANCE_FILES)
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route
 	mkdir -p $(FLOW_OUT)/reports
@@ -214,17 +217,26 @@ picture: $(FINAL_GDS)
 # corner reads them.
 CLOCK_TARGETS ?= flow/clock_targets.tcl
 
-$(CLOCK_RULES): flow/scale_rules.py
+$(FLOW_OUT)/reports/rcx_%.rules: flow/scale_rules.py
 	mkdir -p $(@D)
-	python3 flow/scale_rules.py $(KIT_RCX) $(RCX_SCALE_slow) $@
+	python3 flow/scale_rules.py $(KIT_RCX) $(RCX_SCALE_$*) $@
 
-# A miss of the clock check still lets the groups and the layer check run.
-clock-report: $(ROUTED) $(CLOCK_RULES) $(CLOCK_TARGETS)
+# The clock check runs at each corner of CLOCK_CORNERS, the slow one's log
+# keeping the plain name. A miss still lets the groups and the layer check
+# run.
+CLOCK_CORNERS  ?= slow
+CLOCK_RULES_slow = $(CLOCK_RULES)
+CLOCK_RULES_typ  = $(KIT_RCX)
+CLOCK_RULES_fast = $(FLOW_OUT)/reports/rcx_fast.rules
+clock_log        = $(FLOW_OUT)/reports/check_clock_tree$(if $(filter-out slow,$(1)),_$(1)).log
+
+clock-report: $(ROUTED) $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_RULES_$(corner))) $(CLOCK_TARGETS)
 	mkdir -p $(FLOW_OUT)/reports
 	status=0; \
-	ROUTED_DEF=$(ROUTED) RCX_RULES=$(CLOCK_RULES) FUNC_SDC=$(FUNC_SDC) CLOCK_TARGETS=$(CLOCK_TARGETS) \
-	  openroad -no_init -exit scripts/check_clock_tree.tcl > $(FLOW_OUT)/reports/check_clock_tree.log 2>&1 || status=1; \
-	grep -E '^(clock|leaf|sram|slots|check_clock_tree|FAIL)|Error' $(FLOW_OUT)/reports/check_clock_tree.log; \
+	$(foreach corner,$(CLOCK_CORNERS),ROUTED_DEF=$(ROUTED) RCX_RULES=$(CLOCK_RULES_$(corner)) CORNER=$(corner) \
+	  FUNC_SDC=$(FUNC_SDC) CLOCK_TARGETS=$(CLOCK_TARGETS) \
+	  openroad -no_init -exit scripts/check_clock_tree.tcl > $(call clock_log,$(corner)) 2>&1 || status=1; \
+	grep -E '^(clock|leaf|sram|slots|check_clock_tree|FAIL)|Error' $(call clock_log,$(corner)); )\
 	ROUTED_DEF=$(ROUTED) RCX_RULES=$(CLOCK_RULES) FUNC_SDC=$(FUNC_SDC) openroad -no_init -exit scripts/clock_groups.tcl \
 	  > $(FLOW_OUT)/reports/clock_groups.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/reports/clock_groups.log; status=1; }; \

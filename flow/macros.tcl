@@ -17,18 +17,26 @@ set core_y1 [expr {[$core yMin] / double($dbu)}]
 set core_x2 [expr {[$core xMax] / double($dbu)}]
 set core_y2 [expr {[$core yMax] / double($dbu)}]
 
-# The four bank columns end flush with the east core edge, with 60 um
-# channels between them, and leave the IO column free on the west.
+# The four bank columns end flush with the east core edge, with channels of
+# MACRO_CHANNEL (60 um unless set) between them, and leave the IO column free
+# on the west.
 set node_width   416.64
 set node_height  191.34
 set channel      60.00
+if {[info exists ::env(MACRO_CHANNEL)]} {
+  set channel $::env(MACRO_CHANNEL)
+}
 set column_pitch [expr {$node_width + $channel}]
 set bank_x0      [expr {$core_x2 - 4 * $node_width - 3 * $channel}]
 set north_y      [expr {$core_y2 - $node_height}]
 set south_y      $core_y1
 
-# Bank-port strip between a bank row's pins and the next macro.
+# Bank-port strip between a bank row's pins and the next macro, 130 um unless
+# BANK_PORT_STRIP is set.
 set strip 130.0
+if {[info exists ::env(BANK_PORT_STRIP)]} {
+  set strip $::env(BANK_PORT_STRIP)
+}
 
 # ----------------------------------------------------------------------------
 # Instances by master and path

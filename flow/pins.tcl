@@ -2,7 +2,11 @@
 # pins.tcl : block pins from the pin-order table
 # ============================================================================
 
+# PIN_ORDER names a level's own table.
 set table [file join [file dirname [info script]] pin_order.tsv]
+if {[info exists ::env(PIN_ORDER)]} {
+  set table $::env(PIN_ORDER)
+}
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die_x1 [expr {[$die xMin] / double($dbu)}]
@@ -40,10 +44,10 @@ foreach line [split [read $file] \n] {
       east  { set location [list $die_x2 $along] }
       south { set location [list $along $die_y1] }
       north { set location [list $along $die_y2] }
-      default { error "pin_order.tsv: unknown edge $edge" }
+      default { error "[file tail $table]: unknown edge $edge" }
     }
     if {[get_ports -quiet $name] eq ""} {
-      error "pin_order.tsv: $name is no port of the block"
+      error "[file tail $table]: $name is no port of the block"
     }
     place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     incr placed
@@ -53,5 +57,5 @@ close $file
 
 set ports [llength [get_ports *]]
 if {$placed != $ports} {
-  error "pin_order.tsv places $placed pins, but the block has $ports ports"
+  error "[file tail $table] places $placed pins, but the block has $ports ports"
 }

@@ -6,6 +6,43 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# The stages between clk_px and its first branch carry every clock pin, so
+# their delay adds to the insertion of all of them alike. Balanced without
+# regard to timing, the builder can leave a small drive there, such as an
+# inverter of drive 4 on 1,117 um of wire (run compact-3). With
+# CLOCK_TRUNK_SIZING set to 1 those stages take the largest drive of their
+# kind, which shortens the insertion and leaves the skew as it was.
+if {[info exists ::env(CLOCK_TRUNK_SIZING)] && $::env(CLOCK_TRUNK_SIZING)} {
+  set trunk_net [[[ord::get_db_block] findBTerm clk_px] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$trunk_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set stage [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$stage getMaster] getName] -> kind]} break
+    set strongest [[ord::get_db] findMaster sg13g2_${kind}_16]
+    if {[$stage getMaster] ne $strongest} {
+      puts "post_cts: trunk stage [$stage getName] [[$stage getMaster] getName] to sg13g2_${kind}_16"
+      $stage swapMaster $strongest
+    }
+    set trunk_net "NULL"
+    foreach iterm [$stage getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set trunk_net [$iterm getNet]
+      }
+    }
+    if {$trunk_net eq "NULL"} break
+  }
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 

@@ -13,7 +13,9 @@ set core  [$block getCoreArea]
 # east registers. Placed among them it made a gated branch 2 mm from the
 # pin, against which the builder delayed the whole tree (skew 153 ps and
 # insertion 1.74 ns, against 107 ps and 1.58 ns with the gate in the west,
-# run route-3).
+# run route-3). With PASSTHRU_GATES_WITH_STAGES set to 1 each gate is held
+# with its own stage instead, so that no gated branch crosses the block and
+# the ungated tree reaches the east column (run skew-6).
 set reach [expr {round(110.0 * $dbu)}]
 set margin [expr {round(10.0 * $dbu)}]
 
@@ -55,7 +57,12 @@ proc hold_stage {name x1 x2 span margin pattern} {
 # West stage and east stage
 # ----------------------------------------------------------------------------
 
-hold_stage passthru_west [$core xMin] [expr {[$core xMin] + $reach}] [pin_span pt_in_*] $margin \
-  {^u_passthru\.(first_|u_gate_first\.|u_gate_second\.)}
-hold_stage passthru_east [expr {[$core xMax] - $reach}] [$core xMax] [pin_span pt_out_*] $margin \
-  {^u_passthru\.pt_out_}
+set west_cells {^u_passthru\.(first_|u_gate_first\.|u_gate_second\.)}
+set east_cells {^u_passthru\.pt_out_}
+if {[info exists ::env(PASSTHRU_GATES_WITH_STAGES)] && $::env(PASSTHRU_GATES_WITH_STAGES)} {
+  set west_cells {^u_passthru\.(first_|u_gate_first\.)}
+  set east_cells {^u_passthru\.(pt_out_|u_gate_second\.)}
+}
+
+hold_stage passthru_west [$core xMin] [expr {[$core xMin] + $reach}] [pin_span pt_in_*] $margin $west_cells
+hold_stage passthru_east [expr {[$core xMax] - $reach}] [$core xMax] [pin_span pt_out_*] $margin $east_cells

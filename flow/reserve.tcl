@@ -3,13 +3,18 @@
 # ============================================================================
 
 # Revision B adds arbiter logic and flops beside the bank ports without moving
-# them. Cells in the 130 um strip along each bank row's pin edge are padded by
-# one site a side in legalization, which keeps the strip under 60% density.
+# them. Cells in the strip along each bank row's pin edge (130 um unless
+# BANK_PORT_STRIP is set) are padded by one site a side in legalization, which
+# keeps the strip under 60% density.
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set strip [expr {round(130.0 * $dbu)}]
+set strip 130.0
+if {[info exists ::env(BANK_PORT_STRIP)]} {
+  set strip $::env(BANK_PORT_STRIP)
+}
+set strip [expr {round($strip * $dbu)}]
 
 set regions {}
 foreach inst [$block getInsts] {

@@ -41,3 +41,18 @@ foreach thread [lsort -integer [dict keys $counters]] {
 }
 
 do_placement $::global_placement_args
+
+# Where the threads stand within a box of each other the boxes overlap, and
+# legalization cannot place a counter that lies in another thread's box. With
+# THREAD_REGIONS_DROP set to 1 the boxes guide global placement only, and
+# legalization moves each counter just to the nearest free site.
+if {[info exists ::env(THREAD_REGIONS_DROP)] && $::env(THREAD_REGIONS_DROP)} {
+  foreach thread [dict keys $counters] {
+    set region [$block findRegion thread_wait_$thread]
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  puts "thread_regions: boxes dropped after global placement"
+}

@@ -1,12 +1,14 @@
 # ============================================================================
-# check_clock_tree.tcl : clock tree against its targets, slow corner
+# check_clock_tree.tcl : clock tree against its targets, one corner
 # ============================================================================
 #
 # ROUTED_DEF=build/flow/orfs/results/ihp-sg13g2/mru/base/5_route.def \
 # RCX_RULES=build/flow/reports/rcx_slow.rules \
 #   openroad -no_init -exit scripts/check_clock_tree.tcl
 #
-# FUNC_SDC and CLOCK_TARGETS name other constraints and targets.
+# FUNC_SDC and CLOCK_TARGETS name other constraints and targets. CORNER
+# (slow unless set, typ or fast) picks the libraries, and RCX_RULES must
+# then be that corner's rules.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -22,12 +24,24 @@ foreach name {max_insertion max_skew max_leaf max_leaf_ported slot_reach sram_wi
 }
 puts "clock targets $targets: insertion [format %.2f $max_insertion] ns, register skew [format %.0f [expr {1000 * $max_skew}]] ps"
 
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $libraries $corner]} {
+  error "check_clock_tree: no corner $corner"
+}
+lassign [dict get $libraries $corner] cell_corner sram_corner
+puts "clock corner: $corner"
+
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_${cell_corner}.lib
 foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
   read_lef $sram/lef/$master.lef
-  read_liberty $sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty $sram/lib/${master}_${sram_corner}.lib
 }
 read_def $::env(ROUTED_DEF)
 
@@ -46,13 +60,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The wires are extracted as the sign-off command's slow corner reads them,
-# with the slow copy of the kit's rules (capacitance times 1.12) and the
+# The wires are extracted as the sign-off command reads them at the corner,
+# with the slow copy of the kit's rules (capacitance times 1.12), the rules
+# as they are at the typical corner or the fast copy (times 0.88), and the
 # technology LEF's via resistance. On the nominal rules the register skew of
 # run release-7 read 141 ps against the sign-off command's 173 ps.
 if {$routed} {
   if {![info exists ::env(RCX_RULES)] || ![file readable $::env(RCX_RULES)]} {
-    error "check_clock_tree: RCX_RULES names no readable slow-corner rules"
+    error "check_clock_tree: RCX_RULES names no readable rules of the $corner corner"
   }
   source [file join [file dirname [info script]] .. flow parasitics.tcl]
   define_process_corner -ext_model_index 0 X

@@ -3,6 +3,9 @@
 # ============================================================================
 #
 # PLACED_DEF=build/flow/placed.def openroad -no_init -exit scripts/check_floorplan.tcl
+#
+# FLOW_CONFIG names a level's layout settings, whose floorplan targets then
+# replace those of flow/config.mk.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -41,6 +44,22 @@ proc setting {file name} {
     return ""
   }
   return [string trim $value]
+}
+
+# A floorplan target of the level, else of flow/config.mk, else the default
+proc target {name default} {
+  set flow_dir [file join [file dirname [info script]] .. flow]
+  set files [list $flow_dir/config.mk]
+  if {[info exists ::env(FLOW_CONFIG)]} {
+    set files [linsert $files 0 $::env(FLOW_CONFIG)]
+  }
+  foreach file $files {
+    set value [setting $file $name]
+    if {$value ne ""} {
+      return $value
+    }
+  }
+  return $default
 }
 
 # ----------------------------------------------------------------------------
@@ -87,8 +106,9 @@ if {$routed_nets || [dict size $clock_drivers] || $unplaced} {
 set core_width  [um [expr {[$core xMax] - [$core xMin]}]]
 set core_height [um [expr {[$core yMax] - [$core yMin]}]]
 set aspect [expr {$core_width / $core_height}]
-if {$aspect < 1.4 || $aspect > 1.6} {
-  fault [format "core aspect %.2f is outside 1.4 to 1.6" $aspect]
+lassign [target FLOORPLAN_ASPECT {1.4 1.6}] aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  fault [format "core aspect %.2f is outside %.2f to %.2f" $aspect $aspect_low $aspect_high]
 }
 
 set cell_area 0.0
@@ -114,9 +134,11 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+# Each level is sized at its own starting utilization, held within 5 points.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$utilization < 45.0 || $utilization > 55.0} {
-  fault [format "utilization %.1f%% is outside 45%% to 55%%" $utilization]
+set planned [target FLOORPLAN_UTILIZATION 50.0]
+if {abs($utilization - $planned) > 5.0} {
+  fault [format "utilization %.1f%% is outside %.1f%% to %.1f%%" $utilization [expr {$planned - 5.0}] [expr {$planned + 5.0}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -275,7 +297,7 @@ proc pin_place {name} {
   return {}
 }
 
-set table [open [file join [file dirname [info script]] .. flow pin_order.tsv]]
+set table [open [file join [file dirname [info script]] .. flow [file tail [target PIN_ORDER pin_order.tsv]]]]
 set rows [split [read $table] \n]
 close $table
 set named 0
@@ -350,7 +372,7 @@ if {$cluster eq "" || $cluster > 6} {
 # Bank-port strips
 # ----------------------------------------------------------------------------
 
-set strip [expr {round(130.0 * $dbu)}]
+set strip [expr {round([target BANK_PORT_STRIP 130.0] * $dbu)}]
 dict for {bank inst} $banks {
   set box [$inst getBBox]
   if {$bank < 4} {

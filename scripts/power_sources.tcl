@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # The printed [power] sources feed each TopMetal2 strap at both of its ends,
-# where the chip grid continues it. Paste them into signoff/mru_common.toml.
+# where the chip grid continues it. Paste them into the level's power file
+# (signoff/mru_power.toml, signoff/mru_compact_power.toml).
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
