@@ -74,7 +74,7 @@ bench:
 
 # Revision B's bench on the patched copy of the sources
 bench-eco: eco-sources
-	signoff run signoff/mru_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bench-eco
+	signoff run signoff/mru_eco.toml -D eco=$(ECO_OUT) --only lock,design,bench --out $(BUILD)/signoff/bench-eco
 
 # Extra options of the sign-off command, such as --release
 SIGNOFF_ARGS ?=
@@ -103,11 +103,11 @@ signoff-base: gds
 
 # Revision B: the ECO stage on the routed base, its reports and own checks,
 # and the sign-off command on its database
-signoff-eco: $(FINAL_GDS)
+signoff-eco: $(FINAL_GDS) $(ECO_DESIGN)
 	status=0; \
 	$(MAKE) eco-base eco eco-equiv eco-report || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
-	signoff run signoff/mru_eco.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mru_eco.toml -D eco=$(ECO_OUT) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Worst paths of each interface group at the slow and fast corners

@@ -6,6 +6,7 @@ ECO_OUT      ?= $(BUILD)/eco
 ECO_RTL_LIST  = $(ECO_OUT)/rtl/files.f
 ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
 ECO_SOURCES   = $(ECO_OUT)/sources.done
+ECO_DESIGN    = $(ECO_OUT)/design.json
 ECO_SYNTH     = $(ECO_OUT)/synth
 ECO_NETLIST   = $(ECO_SYNTH)/mru.v
 ECO_BASE      = $(ECO_OUT)/base
@@ -20,7 +21,7 @@ ECO_BASE_ODB  = $(ECO_BASE)/6_final.odb
 
 # The frozen rtl/ and tb/ stay as they are. Revision B is a copy of both with
 # the patches of eco/ applied, and its file list names the copies.
-eco-sources: $(ECO_SOURCES)
+eco-sources: $(ECO_SOURCES) $(ECO_DESIGN)
 
 $(ECO_SOURCES): $(shell cat $(RTL_LIST)) $(RTL_LIST) $(wildcard tb/*) $(ECO_PATCHES)
 	rm -rf $(ECO_OUT)/rtl $(ECO_OUT)/tb
@@ -31,6 +32,13 @@ $(ECO_SOURCES): $(shell cat $(RTL_LIST)) $(RTL_LIST) $(wildcard tb/*) $(ECO_PATC
 	done
 	sed -i 's|^rtl/|$(ECO_OUT)/rtl/|' $(ECO_RTL_LIST)
 	touch $@
+
+# The sign-off command reads revision B's sources and databases in the folder
+# that it is given (-D eco=FOLDER), so its design file names that folder's
+# copies.
+$(ECO_DESIGN): design_eco.json
+	mkdir -p $(@D)
+	sed 's|"build/eco/|"$(ECO_OUT)/|' $< > $@
 
 # ----------------------------------------------------------------------------
 # Revision B synthesis
@@ -183,12 +191,12 @@ $(ECO_REPORTS)/cells.log: $(ECO_GDS) flow/eco_report.tcl flow/eco_count.py
 
 .PHONY: eco-report
 
-eco-report: $(ECO_REPORTS)/cells.log $(ECO_REPORTS)/hop_base.log $(ECO_REPORTS)/hop_eco.log $(ECO_TIMING)
+eco-report: $(ECO_REPORTS)/cells.log $(ECO_REPORTS)/hop_base.log $(ECO_REPORTS)/hop_eco.log $(ECO_TIMING) $(ECO_DESIGN)
 	( grep -h '^eco_' $(ECO_LOGS)/eco.log $(ECO_REPORTS)/cells.log; \
 	  for layout in base eco; do sed -n "s/^hop_slack: /hop_slack $$layout: /p" $(ECO_REPORTS)/hop_$$layout.log; done; \
 	  for file in $(ECO_TIMING); do sed -n "s/^eco_timing: /$$(basename $$file .log | cut -d_ -f2) /p" $$file; done \
 	) | tee $(ECO_REPORTS)/eco_report.txt
-	signoff run signoff/mru_eco.toml --only equiv,frozen,timing -j 2 --out build/eco-signoff
+	signoff run signoff/mru_eco.toml -D eco=$(ECO_OUT) --only equiv,frozen,timing -j 2 --out $(ECO_OUT)/signoff
 
 # ----------------------------------------------------------------------------
 # Picture of the spares

@@ -4,16 +4,18 @@
 
 include  = ["signoff/mru.limits.toml", "signoff/mru_modes.toml", "signoff/mru_common.toml"]
 name     = "mru_eco"
-design   = "design_eco.json"
+design   = "$eco/design.json"
 patience = 2
 
+# Revision B's build folder, which make gives as -D eco=FOLDER. Its design
+# file is written there from design_eco.json (eco.mk).
 [vars]
-flow = "build/eco/flow"
+eco = "build/eco"
 
 [files]
-synth = "build/eco/synth/mru.v"
-def   = "$flow/6_final.def"
-gds   = "$flow/6_final.gds"
+synth = "$eco/synth/mru.v"
+def   = "$eco/flow/6_final.def"
+gds   = "$eco/flow/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Phase bench
@@ -37,7 +39,7 @@ timescale = "1ns/1ps"
 # Revision B connects spare cells of the base by metal alone, so the base
 # layers stay as they were.
 [frozen]
-start  = "build/eco/base/6_final.def"
+start  = "$eco/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 except = ["spare_*_sdfrbp_1_*"]
