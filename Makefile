@@ -19,6 +19,7 @@ include scripts/eco_checks.mk
 include scripts/gating.mk
 include scripts/mutants.mk
 include grade125.mk
+include compact.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and test images
@@ -79,14 +80,15 @@ bench-eco: eco-sources
 # Extra options of the sign-off command, such as --release
 SIGNOFF_ARGS ?=
 
-# The whole sign-off of both 100 MHz revisions and of the 125 MHz grade.
-# Every step runs, and the target
-# fails if any of them failed.
+# The whole sign-off of both 100 MHz revisions, the 125 MHz grade and the
+# compact derivative. Every step runs, and the target fails if any of them
+# failed.
 signoff: gds
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-125 || status=1; \
+	$(MAKE) signoff-compact || status=1; \
 	exit $$status
 
 # The base: the block to GDS, the own checks of the routed block, then every
@@ -133,7 +135,8 @@ hop-slack: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 
 CI_STEPS = cases-check docs bench bench-eco place equiv early check-floorplan scan-shift four-state \
-           grade-bench grade-place grade-equiv grade-early grade-check-floorplan grade-checks grade-drop-in
+           grade-bench grade-place grade-equiv grade-early grade-check-floorplan grade-checks grade-drop-in \
+           compact-bench compact-place compact-equiv compact-early compact-check-floorplan
 
 # Make stops at the first failing step, so the closing line counts all steps.
 ci: $(CI_STEPS)

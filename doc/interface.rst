@@ -227,7 +227,8 @@ The fields are given below. Bits not listed read 0 and ignore writes.
    * - REVISION
      - [7:0]
      - Layout revision of the block: 0x00 on the base revision, 0x01 on
-       revision B and 0x02 on the 125 MHz grade, which has revision B's
+       revision B, 0x02 on the 125 MHz grade and 0x03 on the compact
+       derivative. The grade and the derivative have revision B's
        function. The base revision does not decode the offset, which
        reads 0 there as a reserved offset does.
 

@@ -1554,3 +1554,200 @@ names left out, so a change to the shared pin scripts cannot move both
 builds unseen. The checks cover pin names, directions, layers, shapes and
 places, the supply pins and the die area. They do not cover the abstract's
 obstructions or the timing views, which the integration notes give.
+
+13  Compact Derivative
+======================
+
+The compact derivative (level ``mru_compact``) takes the block to a second
+SoC at the 100 MHz pixel rate, in a slot of at most 2,381,000 um2 of die,
+three quarters of the base's. It is a new layout of the 125 MHz grade's
+function. Clocks, modes, ports and their budgets, memories,
+``NUM_THREADS`` = 4, scan and clock gating are those of sections 1 to 6,
+with ``clk_px`` at 10 ns and the 100 MHz constraints. The 100 MHz base,
+revision B and the 125 MHz grade do not change, and are signed off beside
+it.
+
+13.1  Sources
+-------------
+
+The derivative's sources are a copy of the base RTL with revision B's
+patches, the grade's and then the derivative's own applied
+(``make compact-sources``). The derivative's patch makes REVISION at offset
+0x20 read 3 (MRU Interface, section 4.2), and its bench patch makes the
+register run expect 3. The starvation guard and the loss counts are
+synthesized with the rest of the logic, as in the grade.
+
+The layout scripts are shared with the other levels. Every setting of the
+derivative is a variable in ``flow/config_compact.mk`` whose default is the
+100 MHz value, so the base and the grade built by the same scripts keep
+their routed DEFs.
+
+13.2  Outline
+-------------
+
+The die is sized from the slot, and the core follows with the base's
+margins. The table derives the starting utilization as section 7.1 does,
+from the macros and the standard cells of the base's scan netlist.
+
+======================================  ================
+Item                                    Value
+======================================  ================
+Die, at most                            2,381,000 um2
+Die, 1,966.08 x 1,209.60 um (1.63:1)    2,378,170 um2
+Core, 1,935.36 x 1,179.36 um            2.282 mm2
+Macros                                  0.959 mm2
+Standard cells of the scan netlist      0.574 mm2
+Starting utilization                    67.2%
+Core outside the macros                 1.323 mm2
+Standard-cell density there             43.4%
+======================================  ================
+
+The core is 4,032 sites by 312 rows. The die adds a 15.36 um margin east
+and west and a 15.12 um margin north and south, as in the base. Against
+the base the cells stand 1.6 times as dense outside the macros (27% there),
+so the global placer's target density is 0.55 (``PLACE_DENSITY``, 0.42 in
+the base). The floorplan check holds the derivative's placed block to
+67.2% within 5 points, and its core aspect to 1.55 to 1.70, while the base
+and the grade stay at 50% and 1.4 to 1.6.
+
+13.3  Macro placement
+---------------------
+
+The macros keep the base's arrangement of section 7.2. The node banks form
+two rows flush with the north and south core edges, pins facing the centre
+band, and bank k faces bank k + 4. With 40 um channels a row is 1,786.56 um
+long, flush with the east edge, which leaves an IO column of 148.80 um at
+the west end. The centre band is 1,179.36 - 2 x 191.34 = 796.68 um high,
+against 1,046.16 um in the base.
+
+The sort memory stands below the north row and the histogram memory above
+the south row at the west end of the band, pins facing each other. With the
+base's bank-port strips of 130 um the two memories' pins would lie 63 um
+apart, too little for the sorter. The strips are 100 um
+(``BANK_PORT_STRIP``), which leaves 123.25 um between the sort memory's
+pins at y = 566.68 um and the histogram's at 443.43 um (die coordinates).
+The strips hold the bank ports at under 60% density (section 10), checked
+on the placed block. The channels take no logic (soft blockages, as in the
+base), and carry only power and the routes of the macro edges.
+
+Another arrangement, with the histogram beside the sort memory, would free
+the sorter's gap but put the histogram 700 um east of the loader that
+writes it in every cycle, and take the band's east half from the threads.
+It was not tried.
+
+13.4  Pins
+----------
+
+No vertical layer crosses a bank row, so the north and south pins sit in the
+IO column, as in the base. At the base's 2.4 um pitch the 96 north pins
+need 230 um, more than the column's 148.80 um (design review, finding D1).
+The north pins therefore stand every third Metal2 track, at 1.44 um, which
+leaves two free tracks between pins for their wires into the column. The
+table below gives each edge's pins against the length free for them.
+
+=====  =====  ========  ===============  =============================
+Edge   Pins   Pitch     Length needed    Length free
+=====  =====  ========  ===============  =============================
+North  96     1.44 um   138.2 um         148.80 um (IO column)
+South  29     2.40 um   69.6 um          148.80 um (IO column)
+West   138    2.52 um   344.5 um         1,209.60 um
+East   137    2.52 um   344.5 um         796.68 um (centre band)
+=====  =====  ========  ===============  =============================
+
+The north slots are centred on the IO column at x = 89.76 um, and the west
+and east columns on mid-height at y = 604.80 um, in the base's pin order
+(``flow/pin_order_compact.tsv``). The column's wires to the north pins take
+96 of its 310 Metal2 tracks, and to the south pins 29 more.
+
+13.5  Pass-through route
+------------------------
+
+The pass-through pins span y = 432.18 to 777.42 um on both edges. Straight
+across, the 84 upper bits lie level with the sort memory (y = 566.68 to
+903.14 um) and cross it on Metal5 for 784 um, the middle 48 bits run
+through the sorter's gap, and the 5 lowest lie level with the histogram
+and cross it on Metal5. Over the sort memory the supply straps take at most
+a quarter of the 801 Metal5 tracks, which leaves about 600. The bank ports
+of N0 and N1 stand in the strip above the sort memory and that of N4 below
+the histogram, so the crossbar's legs from the threads in the band's east
+half to those ports run along the strips or over the two memories on
+Metal5 as well. The plan's review counts about 220 such crossbar nets, so
+with the 84 bits about 300 of the 600 tracks may be needed (design review,
+finding D8). No repeater stands over a macro, so the
+longest unbuffered stretch is the sort memory's 784 um, which the router
+and repair buffer in the band east of it. The stages stay within 150 um of
+their pins (section 7.4), held by the same placement regions.
+
+On the routed derivative of run compact-4, 73 nets run more than 50 um on
+Metal5 across the sort memory, 17 of them stage nets of the pass-through
+by name (a count of the routed DEF's Metal5 segments over the macro). Where
+the other bits run was not traced. Global routing ended without overflow.
+
+13.6  Power grid
+----------------
+
+The grid is that of section 8, on the derivative's outline, with TopMetal2
+supply straps fed at both ends. The static IR-drop limit stays 3% per rail,
+shared as 2% for the block's grid from its TopMetal2 pins and 1% for the chip
+grid. The derivative's cells stand 1.6 times as dense, so its drop is
+expected higher than the base's 0.08%, still far inside the share.
+
+13.7  Clock plan
+----------------
+
+``clk_px`` enters on the west edge at mid-height and has one tree, built and
+balanced as in section 9.1, with the SRAM clock pins as leaves of the
+register tree. Two lessons of the other levels hold from placement on.
+
+* The east pass-through stage's clock gate is held in the east stage's
+  placement region among its registers (``PASSTHRU_GATES_WITH_STAGES``),
+  so no gated branch crosses the block. In the base the gate beside the
+  clock pin gave a 2 mm gated branch that set the typical and fast corner
+  spreads (section 9.1). Held with its stage, it gave 125 ps at every
+  corner on the base (run skew-6).
+* Each thread's wait counter is held in a box of 200 um around its
+  thread's registers during the second global placement (section 7.7).
+  The four threads stand within 100 um of each other, so the boxes overlap,
+  and they are dropped before legalization, which moves each counter only
+  to the nearest free site (``THREAD_REGIONS_DROP``). The counters then
+  stand 92 to 190 um from their threads' registers (run compact-4). No
+  other cell enters a box, so their union leaves a hole of about 220 x
+  320 um in the centre band. Boxes of 80 um closed the hole and brought the
+  counters within 84 um, but the placement gave the tree builder a slower
+  topology, and the insertion missed its target (run compact-2).
+
+The targets are insertion at most 1.7 ns at the slow corner, register skew
+under 150 ps at the slow, typical and fast corners, and each SRAM clock pin
+within 100 ps of its capture registers. The own clock check runs at each
+corner for this level, with the corner's libraries and extraction rules.
+The balance step aims at 125 ps at the slow corner, as in the base.
+
+The tree builder balances without regard to timing, and can leave a small
+drive on the trunk between ``clk_px`` and its first branch, which every
+clock pin passes. In one placement an inverter of drive 4 drove 1,117 um
+there (run compact-3). The stages of that trunk therefore take the largest
+drive of their kind once the tree is built (``CLOCK_TRUNK_SIZING``), which
+shortens every insertion alike and leaves the skew as built. Timing-driven
+placement also leaves a few rebuffering inverters that drive nothing. They
+are removed before the tree is built (``DROP_UNLOADED``), so that the
+placement stays as legalized. Removed before legalization they moved the
+placement, and the tree's insertion rose to 1.837 ns (run compact-3).
+
+13.8  Margins and spares
+------------------------
+
+Hop cycle 1 keeps the base's reserve of 1.5 ns at the slow corner, because
+a later metal-only fix in the arbiters lands on that cycle (revision B's
+guard on spares took 2.6 ns of it). The setup repair margin is derived from
+that reserve. At 8 ns the grade's routed hop cycle 1 kept 1.356 ns of slack
+(section 12.4), so the same logic at 10 ns has about 3.36 ns, more than the
+reserve and the 0.3 ns spread between the repair's estimates and the routed
+extraction. Setup repair therefore keeps only that spread, 0.3 ns
+(``SETUP_SLACK_MARGIN``), against 1.8 ns in the base, whose margin bought
+the reserve for the unguarded RTL at about 5,200 um2 of cells. The own hop
+check holds the routed derivative to the 1.5 ns reserve. Hold keeps the
+margin of 0.1 ns.
+
+Spare cells are placed by the rules of section 7.6 by query of the placed
+registers, so the derivative's later fixes can be metal-only changes. The
+routed figures are given in section 13.9.

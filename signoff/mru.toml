@@ -2,7 +2,7 @@
 # mru.toml           Sign-off configuration of the reconstruction unit
 # ----------------------------------------------------------------------------
 
-include  = ["signoff/mru.limits.toml", "signoff/mru_modes.toml", "signoff/mru_common.toml"]
+include  = ["signoff/mru.limits.toml", "signoff/mru_modes.toml", "signoff/mru_common.toml", "signoff/mru_power.toml"]
 design   = "design.json"
 patience = 2
 

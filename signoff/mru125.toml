@@ -2,7 +2,7 @@
 # mru125.toml        Sign-off configuration of the 125 MHz grade
 # ----------------------------------------------------------------------------
 
-include  = ["signoff/mru125.limits.toml", "signoff/mru125_modes.toml", "signoff/mru_common.toml"]
+include  = ["signoff/mru125.limits.toml", "signoff/mru125_modes.toml", "signoff/mru_common.toml", "signoff/mru_power.toml"]
 name     = "mru125"
 design   = "design_125.json"
 patience = 2

@@ -2,7 +2,7 @@
 # mru_eco.toml       Sign-off configuration of revision B
 # ----------------------------------------------------------------------------
 
-include  = ["signoff/mru.limits.toml", "signoff/mru_modes.toml", "signoff/mru_common.toml"]
+include  = ["signoff/mru.limits.toml", "signoff/mru_modes.toml", "signoff/mru_common.toml", "signoff/mru_power.toml"]
 name     = "mru_eco"
 design   = "$eco/design.json"
 patience = 2
