@@ -20,7 +20,8 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(COMPACT_OUT)/flow RTL_LIS
   HOP_RESERVE_NS=$(COMPACT_HOP_RESERVE) CLOCK_TARGETS=flow/clock_targets.tcl CLOCK_CORNERS="slow typ fast"
 
 .PHONY: compact-sources compact-place compact-gds compact-equiv compact-early compact-check-floorplan \
-        compact-checks compact-bench compact-views compact-views-check compact-picture signoff-compact
+        compact-checks compact-bench compact-views compact-views-check compact-picture signoff-compact \
+        compact-pin-table compact-pin-table-check
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -99,3 +100,10 @@ signoff-compact: $(COMPACT_SOURCES)
 	$(COMPACT_MAKE) scan-shift four-state CHECK_STAGE=6_final CHECK_OUT=$(COMPACT_OUT)/flow/checks_final || status=1; \
 	signoff run $(COMPACT_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# Pin order of the derivative's section of the integration notes
+compact-pin-table:
+	python3 scripts/pin_table.py $(COMPACT_OUT)/flow/orfs/results/ihp-sg13g2/mru/base/6_final.def doc/pins_compact.inc
+
+compact-pin-table-check:
+	python3 scripts/pin_table.py --check $(COMPACT_OUT)/flow/orfs/results/ihp-sg13g2/mru/base/6_final.def doc/pins_compact.inc

@@ -29,6 +29,21 @@ mru125,setup_slack_ns,0.161378
 mru125,synth_cells,28831
 mru125,timed_endpoints,25356
 mru125,wire_length_um,3.08781e+06
+mru_compact,bench_contention_max_wait,5
+mru_compact,bench_cycles,32839
+mru_compact,cell_area_um2,614073
+mru_compact,core_area_um2,2.28249e+06
+mru_compact,die_area_um2,2.37817e+06
+mru_compact,excepted_endpoints,2718
+mru_compact,exceptions,16
+mru_compact,hold_slack_ns,0.071936
+mru_compact,max_delays_ns,10
+mru_compact,period_ns,10
+mru_compact,power_mw,20.4043
+mru_compact,setup_slack_ns,1.27813
+mru_compact,synth_cells,28849
+mru_compact,timed_endpoints,25356
+mru_compact,wire_length_um,2.85945e+06
 mru_eco,bench_contention_max_wait,5
 mru_eco,bench_cycles,32839
 mru_eco,cell_area_um2,627719
