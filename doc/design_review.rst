@@ -709,3 +709,105 @@ would have been.
      - None needed.
      - ``grade125/flow/reports`` holds no ``clock_balance.log`` after a
        grade build; the grade's own check of the sort memory's window.
+
+6  Compact Derivative Review
+============================
+
+The plan of the compact derivative (MRU Specification, section 13, and the
+architecture's section on it) was reviewed against the requirements by a
+reviewer with no part in it, who read only the requirements, the plan, the
+base sections it cites and the kit's LEF files. The review worked every case
+on paper, ran no tool and read no layout result. Findings D1 to D3 were
+raised on the architecture before the plan was written. The others are the
+review's, and the plan was changed where the table says so. The last column
+names the run whose figures cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - 96 north pins at the base's 2.4 um pitch need about 230 um. At
+       1.5:1 the core leaves 192.6 um beside the bank row for the IO column
+       and three channels together.
+     - high
+     - The die is 1.63:1 with 40 um channels, and the north pins stand every
+       third Metal2 track (1.44 um) in the IO column: 138.2 um of its
+       148.80 um. The review found 96 + 29 of the column's 310 Metal2
+       tracks taken by pin wires, and the pins 0.24 um off a track, which
+       the placer snaps within the spare length.
+     - Pin table of section 13.4; the floorplan check's pin-side and order
+       test on the placed DEF (run compact-4, PASS).
+   * - D2
+     - The floorplan check holds every placed block to 50% starting
+       utilization, and the derivative's die gives about 67%, so its first
+       CI run fails, or the check is loosened for all levels.
+     - medium
+     - The check takes the utilization and aspect of the level's layout
+       settings (``FLOORPLAN_UTILIZATION``, ``FLOORPLAN_ASPECT``), 67.2%
+       and 1.55 to 1.70 for the derivative, 50% and 1.4 to 1.6 for the
+       others.
+     - The derivative's placed DEF reads 67.8% and passes; with the base's
+       settings the same DEF fails on utilization and aspect (run
+       compact-4).
+   * - D3
+     - The plan gave the derivative the grade's 0.3 ns hop reserve, but
+       revision B's guard on spares took 2.6 ns of hop cycle 1 in the base.
+     - medium
+     - Hop cycle 1 keeps the base's 1.5 ns reserve, and the repair margin
+       is derived from it (section 13.8).
+     - Own hop check with a 1.5 ns reserve on the routed block: +2.757 ns
+       (run compact-4).
+   * - D4
+     - A fix of revision B's size on spares takes 2.6 ns of hop cycle 1,
+       more than the 1.5 ns reserve, so a block that just meets the reserve
+       would read -1.1 ns after it.
+     - medium
+     - None in the plan. The reserve is the specification's. The guard is
+       already in the derivative's RTL, so a later arbiter fix is expected
+       smaller than the guard, and the routed block keeps 2.757 ns, which
+       holds a fix of 2.6 ns. A block that only met 1.5 ns would not.
+     - Own hop check (run compact-4); listed in the README's weaknesses.
+   * - D5
+     - Setup repair aims at 0.3 ns, so a hop cycle 1 path estimated at 1.7
+       ns is never repaired and could read under 1.5 ns once routed, with
+       no step left to fix it.
+     - medium
+     - None. The routed block is held to the reserve by the own hop check,
+       which fails the sign-off target if the cycle reads under 1.5 ns.
+     - Own hop check: +2.757 ns routed (run compact-4), +2.325 ns on
+       another placement (run compact-2).
+   * - D6
+     - Register skew is held under 150 ps at three corners but balanced at
+       the slow corner only. The base's typical and fast spreads were 157
+       and 160 ps with 138 ps at the slow corner.
+     - medium
+     - The east pass-through gate stands with its stage, so no gated branch
+       crosses the block, and the own clock check runs at every corner.
+     - Own clock check: 132, 104 and 96 ps at the slow, typical and fast
+       corners (run compact-4).
+   * - D7
+     - The wait-counter boxes keep every other cell out, so their union
+       leaves an empty area in the thread area and pushes the threads'
+       registers out.
+     - low
+     - Accepted. Boxes of 80 um closed the hole but gave a placement whose
+       tree missed the insertion target, so the boxes stay 200 um and the
+       hole of about 220 x 320 um stays. The counters stand 92 to 190 um
+       from their threads.
+     - Runs compact-1 and compact-2; placed pictures in
+       ``doc/images``.
+   * - D8
+     - Bank ports N0, N1 and N4 stand in front of the sort and histogram
+       memories, not east of them, so about 220 crossbar legs share the
+       strips and Metal5 over those memories with the 84 pass-through bits.
+     - low
+     - Section 13.5 counts them: about 300 of the 600 free Metal5 tracks
+       over the sort memory.
+     - Global route without overflow; 73 nets over 50 um on Metal5 across
+       the sort memory in the routed DEF (run compact-4).
