@@ -606,10 +606,10 @@ would have been.
        routes the grade again with its repair, final stage, views and
        sign-off. Whether the DEF comes back equal was not run.
      - low
-     - Listed. The grade's DEF of the release run is compared with that
-       of run release-8 (run release-9).
-     - ``make -q`` of the grade's route in an existing build tree; md5 of
-       the grade's DEF after ``make signoff``.
+     - Fixed in release 4.0: the script and rules are prerequisites only
+       where the step runs (run build-1).
+     - ``make -q`` of the grade's route in an existing build tree (run
+       build-1); md5 of the grade's DEF after ``make signoff``.
    * - C6
      - The ECO stage's ``eco-report`` target runs
        ``signoff run signoff/mru_eco.toml ... --out build/eco-signoff``
@@ -620,9 +620,11 @@ would have been.
        ``done 2``. Revision B on the balanced base was judged only through
        a hand-written configuration (a configuration written for the trial).
      - low
-     - Listed. Trial builds outside ``build/`` must run the ECO sign-off
-       with a configuration of their own.
-     - ``make eco-report`` with ``BUILD`` outside ``build/``.
+     - Fixed in release 4.0: the configuration reads revision B's folder
+       from make (``-D eco=$(ECO_OUT)``), and the report goes there (run
+       build-1).
+     - ``make eco-report`` with ``ECO_OUT`` outside ``build/`` (run
+       build-1).
    * - C7
      - Does the step take hold margin at the fast corner? Against the
        release 2.0 base, the worst hold slack rises from +0.0303 to +0.0411

@@ -39,7 +39,9 @@ base, so software can tell which revision it runs on (MRU Interface
 Specification, section 4.2).
 
 A 125 MHz grade, a new layout with revision B's function in the same outline
-and pins, is described in section 8.
+and pins, is described in section 8. The compact derivative, a new layout of
+the same function at 100 MHz in three quarters of the die area, with an
+outline and pins of its own, is described in section 9.
 
 2  Pins
 =======
@@ -543,3 +545,146 @@ In the timing reports of the views, the worst setup slack at the slow corner
 is 0.133 ns on the sort memory's read (sign-off 0.161 ns), and the worst hold
 slack at the fast corner is 0.088 ns into a mask input of a node bank's
 macro (run grade-3).
+
+9  Compact Derivative
+=====================
+
+The compact derivative (sign-off level ``mru_compact``, top cell ``mru``)
+is a new layout of the 125 MHz grade's function at 100 MHz in a die of
+1,966.08 x 1,209.60 um (2,378,170 um2), three quarters of the 100 MHz
+block's, for a smaller slot. Its ports, register map, protocols, resets,
+test ports and port budgets are those of revision B, and REVISION at offset
+0x20 reads 0x03 (MRU Interface Specification, section 4.2). The routed
+derivative contains the ten SRAM macros and 36,402 placed standard cells by
+the sign-off command's count, 676 of them spare cells (run compact-4). It
+does not take the 100 MHz block's place on the chip: its outline, pins and
+views are its own.
+
+9.1  Outline and pins
+---------------------
+
+The core lies 15.36 um inside the die east and west and 15.12 um north and
+south, as in the 100 MHz block. The node banks stand in rows along the north
+and south edges, and the IO column at the west end is 148.80 um wide. The
+signal pins are listed below by interface, in order along each edge, as in
+section 2.1. The table is generated from the routed DEF by
+``scripts/pin_table.py`` (``make compact-pin-table``), and
+``make compact-pin-table-check`` compares it with the pins of a DEF.
+
+.. include:: pins_compact.inc
+
+The pin order is the 100 MHz block's. The north pins stand at 1.44 um,
+every third Metal2 track, in the IO column, because at 2.4 um they would not
+fit beside the bank row (MRU Specification, section 13.4). The pass-through
+pins are centred on the die's mid-height, y = 604.80 um, with each east pin
+level with the west pin of the same bit, and ``clk_px`` takes the west slot
+between ``pt_in_data[59]`` and ``pt_in_data[60]``. The supply pins are
+TopMetal2 straps from x = 15.36 um to 1,950.72 um at the 100 MHz block's
+pitch of 50.4 um, and the chip grid must join every strap at both ends.
+
+9.2  Clocks
+-----------
+
+The clocks, periods and reset lengths are those of section 3. The mean clock
+arrival at the registers is given below for each corner, as the sign-off
+command reports it on the routed database of run compact-4.
+
+===================  ==========  ==========
+Corner               clk_px      clk_cfg
+===================  ==========  ==========
+slow, 1.08 V, 125 C  1.511 ns    0.374 ns
+typ, 1.20 V, 25 C    0.983 ns    0.243 ns
+fast, 1.32 V, -40 C  0.680 ns    0.165 ns
+===================  ==========  ==========
+
+The sign-off command reads 132 ps of register skew, its largest spread over
+the three corners, and every ``clk_px`` port register lies within 58 ps of
+the mean at the slow corner by its port skew. The SRAM clock pins lie within
+35 ps of their capture registers at every corner (own clock check).
+
+9.3  Port timing
+----------------
+
+The derivative keeps the external delays, drivers and loads of section 5.
+The worst slack of each interface in the timing reports of its views is
+given below, with setup at the slow corner and hold at the fast corner in
+functional mode (run compact-4).
+
+==============================  =======  ==============  ==============
+Interface                       Budget   Setup, slow     Hold, fast
+==============================  =======  ==============  ==============
+ROI stream in                   4.5 ns   2.529 ns        0.114 ns
+``roi_ready`` out               4.5 ns   3.692 ns        0.341 ns
+``res_ready`` in                4.0 ns   3.452 ns        0.129 ns
+Result stream out               4.0 ns   4.951 ns        0.117 ns
+Pass-through in                 5.5 ns   2.957 ns        0.142 ns
+Pass-through out                5.0 ns   3.780 ns        0.098 ns
+Register port in                12 ns    9.741 ns        0.124 ns
+Register port and irq out       12 ns    11.506 ns       0.118 ns
+Reset inputs (max delay)        10 ns    9.442 ns        none
+==============================  =======  ==============  ==============
+
+In shift mode the worst port setup slack, the reset inputs aside, is
+26.741 ns at the slow corner and the worst port hold slack 0.098 ns at the
+fast corner. The sign-off command's timing, which covers both modes,
+passed with a worst slack of 1.278 ns in setup and 0.072 ns in hold.
+
+9.4  Power and IR drop
+----------------------
+
+The power of the reference workload is given below. The sign-off command
+computed it in run compact-4 at the typical corner in functional mode, from
+the activity of the derivative's testbench run without cell delays, so
+glitch power is left out. The groups are those of
+``scripts/power_breakdown.py`` on the command's per-instance table. The
+total is within the limit of 26.0 mW.
+
+=====================  ==========
+Group                  Power
+=====================  ==========
+Clock tree buffers     3.060 mW
+Clock gates            0.049 mW
+Registers              7.102 mW
+Combinational logic    2.484 mW
+SRAM macros            7.708 mW
+Total                  20.404 mW
+=====================  ==========
+
+The sign-off command measured the static IR drop with the workload's
+activity and each TopMetal2 strap fed at both ends. The worst rail drops
+0.997 mV (0.083%), 5% of the block's share of section 6.1. The IR-drop
+report of the views, with the default activity of section 6.1, gives
+39.6 mW and a worst drop of 4.24 mV on ``VDD`` and 3.57 mV on ``VSS``, 20%
+of the block share (run compact-4).
+
+9.5  Hand-off views
+-------------------
+
+The derivative's views are built and read back by the targets below. The
+folder holds the files of section 7.2 under the same names, with the
+100 MHz constraints, and section 7.3 applies to them.
+
+==========  ===============================================================
+Item        Compact derivative
+==========  ===============================================================
+Database    ``build/compact/flow/orfs/results/ihp-sg13g2/mru/base/``
+            ``6_final.odb``
+Build       ``make compact-views``
+Read-back   ``make compact-views-check``
+Folder      ``build/views/compact``
+==========  ===============================================================
+
+The read-back logs of the derivative's models give the figures below, taken
+as in section 7.3.
+
+=========  ==============================  =======================
+Corner     ``clk_px`` to ``res_data[0]``   ``roi_data[0]`` setup
+=========  ==============================  =======================
+slow       1.931 ns                        -0.496 ns
+typical    1.219 ns                        -0.324 ns
+fast       0.811 ns                        -0.236 ns
+=========  ==============================  =======================
+
+In the timing reports of the views the worst setup slack at the slow corner
+is 1.165 ns, and the worst hold slack at the fast corner 0.073 ns (run
+compact-4).

@@ -1751,3 +1751,32 @@ margin of 0.1 ns.
 Spare cells are placed by the rules of section 7.6 by query of the placed
 registers, so the derivative's later fixes can be metal-only changes. The
 routed figures are given in section 13.9.
+
+13.9  Results
+-------------
+
+The derivative's targets are given below against the routed block of run
+compact-4, by the own checks and the sign-off command.
+
+======================================  ====================  ==================
+Target                                  Limit                 Run compact-4
+======================================  ====================  ==================
+Die area                                <= 2,381,000 um2      2,378,170 um2
+Starting utilization (placed)           67.2% +- 5 points     67.8%
+clk_px insertion, slow                  <= 1.7 ns             1.450 to 1.583 ns
+Register skew, slow, typical, fast      < 150 ps each         132, 104, 96 ps
+SRAM clock pins to capture registers    within 100 ps         -27 to +35 ps
+Hop cycle 1 setup slack, slow           >= 1.5 ns             2.757 ns
+Setup slack, slow; hold slack, fast     >= 0                  +1.278, +0.072 ns
+Static IR drop, worst rail              3%, block 2%          0.083%
+Power, reference workload               <= 26.0 mW            20.40 mW
+Reference workload                      <= 42,000 cycles      32,839 cycles
+Contention ROI, longest wait            <= 12 cycles          5 cycles
+Spare cells, free leaf slots            section 7.6, >= 8     676, 330
+======================================  ====================  ==================
+
+The spares are 676 cells and 219 tie cells, the 28 spare flops among them,
+legalized at most 115.6 um from their planned places, since the core is
+denser than the base's. Routed with its clock tree, repair buffers, spares
+and decap cells, the block fills 68.9% of the core by the sign-off
+command's count.

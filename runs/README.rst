@@ -8,7 +8,8 @@ corner (1.08 V, 125 C) and hold slack at the fast corner, with 5% OCV and
 runs/signoff.csv holds the recorded figures of the last whole sign-off run,
 written by the sign-off command. Area is the standard-cell area reported by
 the run. A dash marks a figure that the stage does not produce. Each run has a
-short record beside this file.
+short record beside this file. The compact runs before compact-4 used
+commit 1cb10f4's scripts with the settings that their records give.
 
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
 Run             Commit   Stage reached    WNS (ns)  TNS (ns)  Hold    Overflow  DRC  Area (um2)  Record
@@ -89,4 +90,9 @@ skew-6          35258a7  sign-off timing  +1.267    0.00      +0.068  --        
 release-9       35258a7  sign-off         +1.299    0.00      +0.041  0         0    627,719     ``release-9.rst``
 release-9       35258a7  sign-off, B      +0.135    0.00      +0.041  0         0    627,719     ``release-9.rst``
 release-9       35258a7  sign-off, 125    +0.161    0.00      +0.058  0         0    624,614     ``release-9.rst``
+compact-1       1cb10f4  clock check      met       0.00      --      0         --   --          ``compact-1.rst``
+compact-2       1cb10f4  sign-off, part   +1.318    0.00      --      0         --   --          ``compact-2.rst``
+compact-3       1cb10f4  clock check      --        --        --      0         --   --          ``compact-3.rst``
+compact-4       1cb10f4  sign-off         +1.278    0.00      +0.072  0         0    614,073     ``compact-4.rst``
+build-1         1cb10f4  make checks      --        --        --      --        --   --          ``build-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
