@@ -95,4 +95,8 @@ compact-2       1cb10f4  sign-off, part   +1.318    0.00      --      0         
 compact-3       1cb10f4  clock check      --        --        --      0         --   --          ``compact-3.rst``
 compact-4       1cb10f4  sign-off         +1.278    0.00      +0.072  0         0    614,073     ``compact-4.rst``
 build-1         1cb10f4  make checks      --        --        --      --        --   --          ``build-1.rst``
+release-10      448fbe3  sign-off         +1.299    0.00      +0.041  0         0    627,719     ``release-10.rst``
+release-10      448fbe3  sign-off, B      +0.135    0.00      +0.041  0         0    627,719     ``release-10.rst``
+release-10      448fbe3  sign-off, 125    +0.161    0.00      +0.058  0         0    624,614     ``release-10.rst``
+release-10      448fbe3  sign-off, comp.  +1.278    0.00      +0.072  0         0    614,073     ``release-10.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
