@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 60000                         # twice the planned 30,000 cells
+cells = 30000                         # planned size, the requirements' about 30,000
 
 [limits]
 ir_drop_pct = 3.0                     # per rail
