@@ -54,6 +54,7 @@ module mru_regs #(
   logic        done;
   logic        done_armed;
   logic        done_rise;
+  logic        job_seen;
   logic        start_write;
   logic        start_accept;
   logic        irq_enable;
@@ -63,8 +64,11 @@ module mru_regs #(
 
   // ---- Access decode -------------------------------------------------------
 
+  // A request shown during the clk_cfg reset, or before its synchronizer
+  // releases, is no access. The ROI size flops have no reset and would
+  // otherwise take it.
   assign word   = cfg_addr[7:2];
-  assign access = cfg_req & ~cfg_ack;
+  assign access = cfg_req & ~cfg_ack & rst_n;
   assign write  = access & cfg_we;
   assign read   = access & ~cfg_we;
 
@@ -84,13 +88,26 @@ module mru_regs #(
 
   assign busy      = busy_flag | busy_sync;
   assign done      = done_sync & ~busy;
-  assign done_rise = done_armed & done_sync;
+  assign done_rise = done_armed & done_sync & job_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_armed <= 1'b0;
     end else begin
       done_armed <= ~done_sync;
+    end
+  end
+
+  // Busy and done cross as separate bits, so the end of the job before a
+  // START can reach done_sync after the START is taken. Only a done that
+  // follows the synchronized busy of a job started since the START counts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_seen <= 1'b0;
+    end else if (start_accept) begin
+      job_seen <= 1'b0;
+    end else if (busy_sync) begin
+      job_seen <= 1'b1;
     end
   end
 
