@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift and four-state simulations of the block
+# checks.mk : scan shift, four-state and register port simulations
 # ============================================================================
 
 FLOW_OUT       ?= build/flow
@@ -56,3 +56,34 @@ four-state: $(CHECK_NETLIST)
 	$(call simulate,four_state,$(CELL_MODELS),,$(CHECK_NETLIST) scripts/four_state.sv) > $(CHECK_OUT)/four_state.log 2>&1 \
 	  || (tail -25 $(CHECK_OUT)/four_state.log; exit 1)
 	grep -E 'samples|FOUR STATE' $(CHECK_OUT)/four_state.log
+
+# ----------------------------------------------------------------------------
+# Register port under clk_cfg reset
+# ----------------------------------------------------------------------------
+
+PORT_TEST_OUT      ?= $(BUILD)/port-tests
+PORT_PHASE_TESTS   ?= port_reset_write cut_start_write
+PORT_REGISTER_TESTS ?= irq_once old_done
+
+.PHONY: port-tests
+
+# The tests of the phase bench and of the register file bench that meet the
+# register port with a clk_cfg reset, on the RTL of CHECK_RTL_LIST. Every run
+# is made, and the target fails if any run fails or prints no verdict.
+port-tests:
+	rm -rf $(PORT_TEST_OUT)
+	mkdir -p $(PORT_TEST_OUT)
+	status=0; \
+	for test in $(PORT_PHASE_TESTS); do \
+	  $(call simulate,mru_tb_phases,$(CELL_MODELS),$(CHECK_RTL_LIST),tb/mru_tb_phases.sv +incdir+tb +test=$$test) \
+	    > $(PORT_TEST_OUT)/$$test.log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $(PORT_TEST_OUT)/$$test.log || status=1; \
+	  echo "$$test: $$(grep -oE '^BENCH (PASS|FAIL)' $(PORT_TEST_OUT)/$$test.log || echo 'BENCH FAIL, no verdict')"; \
+	done; \
+	for test in $(PORT_REGISTER_TESTS); do \
+	  $(call simulate,mru_regs_tb,$(CELL_MODELS),$(CHECK_RTL_LIST),tb/mru_regs_tb.sv +test=$$test) \
+	    > $(PORT_TEST_OUT)/$$test.log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $(PORT_TEST_OUT)/$$test.log || status=1; \
+	  echo "$$test: $$(grep -oE '^BENCH (PASS|FAIL)' $(PORT_TEST_OUT)/$$test.log || echo 'BENCH FAIL, no verdict')"; \
+	done; \
+	exit $$status

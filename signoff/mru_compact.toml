@@ -20,10 +20,20 @@ gds   = "$flow/orfs/results/ihp-sg13g2/mru/base/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # Runs that abort a job inside union-find and compare the next job with a
-# clean one, for the engine's gated registers (run mutants-3)
+# clean one, for the engine's gated registers (run mutants-3), and requests
+# met by a clk_cfg reset
 [[extra_bench]]
 top       = "mru_tb_phases"
 files     = ["tb/mru_tb_phases.sv"]
 inc       = ["tb"]
-plusargs  = ["+test=engine_reset", "+test=last_write"]
+plusargs  = ["+test=engine_reset", "+test=last_write", "+test=port_reset_write", "+test=cut_start_write"]
+timescale = "1ns/1ps"
+
+# The register file alone, with the clk_px levels driven so that busy and
+# done reach clk_cfg one cycle apart
+[[extra_bench]]
+top       = "mru_regs_tb"
+files     = ["tb/mru_regs_tb.sv"]
+inc       = []
+plusargs  = ["+test=irq_once", "+test=old_done"]
 timescale = "1ns/1ps"

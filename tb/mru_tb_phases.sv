@@ -1,5 +1,5 @@
 // =============================================================================
-// mru_tb_phases.sv   Testbench of mru for resets within the engine phase
+// mru_tb_phases.sv   Testbench of mru for resets within jobs and accesses
 // =============================================================================
 `timescale 1ns/1ps
 
@@ -10,11 +10,12 @@ module mru_tb_phases;
   // ---------------------------------------------------------------------------
   // Register map
   // ---------------------------------------------------------------------------
-  localparam logic [7:0] ADDR_CTRL     = 8'h00;
-  localparam logic [7:0] ADDR_STATUS   = 8'h04;
-  localparam logic [7:0] ADDR_ROI_SIZE = 8'h08;
-  localparam logic [7:0] ADDR_CYCLES   = 8'h14;
-  localparam logic [7:0] ADDR_MAX_WAIT = 8'h18;
+  localparam logic [7:0] ADDR_CTRL       = 8'h00;
+  localparam logic [7:0] ADDR_STATUS     = 8'h04;
+  localparam logic [7:0] ADDR_ROI_SIZE   = 8'h08;
+  localparam logic [7:0] ADDR_IRQ_STATUS = 8'h10;
+  localparam logic [7:0] ADDR_CYCLES     = 8'h14;
+  localparam logic [7:0] ADDR_MAX_WAIT   = 8'h18;
 
   localparam logic [31:0] STATUS_IDLE = 32'h0;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
@@ -25,6 +26,9 @@ module mru_tb_phases;
   // ---------------------------------------------------------------------------
   real cfg_period = 25.0;
   real px_period  = 10.0;
+
+  // one-time stretch of a low clk_px phase, to set its phase to clk_cfg
+  real px_slip    = 0.0;
 
   // shortest resets, in clk_cfg periods
   real px_reset_min  = 5 * 25.0;
@@ -66,7 +70,13 @@ module mru_tb_phases;
 
   initial begin
     void'($value$plusargs("period_ns=%f", px_period));
-    forever #(px_period / 2.0) clk_px = ~clk_px;
+    forever begin
+      #(px_period / 2.0) clk_px = ~clk_px;
+      if (!clk_px && px_slip > 0.0) begin
+        #(px_slip);
+        px_slip = 0.0;
+      end
+    end
   end
 
   initial begin
@@ -77,9 +87,10 @@ module mru_tb_phases;
   // ---------------------------------------------------------------------------
   // Bench state
   // ---------------------------------------------------------------------------
-  int     errors    = 0;
-  string  test_name = "engine_reset";
-  longint px_cycle  = 0;
+  int      errors    = 0;
+  string   test_name = "engine_reset";
+  longint  px_cycle  = 0;
+  realtime px_rise   = 0.0;
 
   bit          job_active = 1'b0;
   string       job_name;
@@ -98,6 +109,9 @@ module mru_tb_phases;
   // ---------------------------------------------------------------------------
   always @(negedge clk_px)
     px_cycle++;
+
+  always @(posedge clk_px)
+    px_rise = $realtime;
 
   always @(posedge clk_px) begin
     if (roi_valid && roi_ready === 1'b1) begin
@@ -169,6 +183,21 @@ module mru_tb_phases;
     cfg_access(1'b0, address, '0, rdata);
   endtask
 
+  // Drives a request with no wait for its ack. Callers change the request
+  // away from clk_cfg edges, so that the edge that takes it is the same in
+  // every simulator.
+  task automatic show_access(input bit write, input logic [7:0] address, input logic [31:0] wdata);
+    cfg_req   = 1'b1;
+    cfg_we    = write;
+    cfg_addr  = address;
+    cfg_wdata = wdata;
+  endtask
+
+  task automatic end_access();
+    cfg_req = 1'b0;
+    cfg_we  = 1'b0;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets and jobs
   // ---------------------------------------------------------------------------
@@ -193,6 +222,11 @@ module mru_tb_phases;
 
   task automatic start_job();
     cfg_write(ADDR_ROI_SIZE, {18'b0, 6'(image_height - 1), 2'b0, 6'(image_width - 1)});
+    queue_job();
+    cfg_write(ADDR_CTRL, 32'h1);
+  endtask
+
+  task automatic queue_job();
     job_name   = image_name;
     job_pixels = image_width * image_height;
     roi_count  = 0;
@@ -202,7 +236,6 @@ module mru_tb_phases;
       pixel_queue.push_back(image_data[i]);
     end
     job_active = 1'b1;
-    cfg_write(ADDR_CTRL, 32'h1);
   endtask
 
   // Waits for every result and for DONE, then reads the job's snapshot.
@@ -309,6 +342,149 @@ module mru_tb_phases;
     end
   endtask
 
+  // A write shown while rst_cfg_n or its synchronizer holds the register port
+  // must be dropped. Edges are counted from the fall of rst_cfg_n: 1 to 3 fall
+  // in the reset and 4 and 5 before the synchronizer releases. Each case shows
+  // the ROI_SIZE write at the edges given, then turns the request into a
+  // STATUS read, which must be taken at edge 6. The port is driven and
+  // sampled 1 ns after each edge.
+  task automatic test_port_reset_write();
+    int          cases [5][2] = '{'{1, 1}, '{2, 2}, '{4, 1}, '{5, 1}, '{4, 2}};
+    logic [31:0] size;
+
+    foreach (cases[k]) begin
+      int first = cases[k][0];
+      int last  = cases[k][0] + cases[k][1] - 1;
+
+      cfg_write(ADDR_ROI_SIZE, 32'h3D37);
+      @(posedge clk_cfg);
+      #(5.0);
+      rst_cfg_n = 1'b0;
+
+      for (int edge_number = 1; edge_number <= 6; edge_number++) begin
+        if (edge_number >= first && edge_number <= last)
+          show_access(1'b1, ADDR_ROI_SIZE, 32'h3E2F);
+        else if (edge_number > last)
+          show_access(1'b0, ADDR_STATUS, '0);
+
+        // 80 ns of reset, just over its minimum
+        if (edge_number == 4) begin
+          #(9.0);
+          rst_cfg_n = 1'b1;
+        end
+
+        @(posedge clk_cfg);
+        #(1.0);
+        if (edge_number < 6 && (cfg_ack !== 1'b0 || cfg_rdata !== '0))
+          `BENCH_ERROR(("write at edges %0d to %0d: cfg_ack %b and cfg_rdata %h after edge %0d",
+                        first, last, cfg_ack, cfg_rdata, edge_number))
+      end
+      if (cfg_ack !== 1'b1 || cfg_rdata !== STATUS_IDLE)
+        `BENCH_ERROR(("write at edges %0d to %0d: STATUS read not taken at edge 6, cfg_ack %b, cfg_rdata %h",
+                      first, last, cfg_ack, cfg_rdata))
+      end_access();
+
+      cfg_read(ADDR_ROI_SIZE, size);
+      if (size !== 32'h3D37)
+        `BENCH_ERROR(("write at edges %0d to %0d of rst_cfg_n: ROI_SIZE reads %h, expected 3d37", first, last, size))
+      else
+        $display("write at edges %0d to %0d of rst_cfg_n: dropped", first, last);
+    end
+  endtask
+
+  function automatic real wrap_time(real value, real period);
+    while (value >= period)
+      value -= period;
+    while (value < 0.0)
+      value += period;
+    return value;
+  endfunction
+
+  // A START is taken at a clk_cfg edge, and in its ack cycle the requester
+  // already shows a ROI_SIZE write of 40 x 40. rst_cfg_n falls in that cycle,
+  // after clk_px has sampled the request, so the job starts while the write is
+  // held at the port through the reset. The job must keep its 6 x 5 size.
+  // clk_px decides between the two sizes by whether its copy edge comes before
+  // the first clk_cfg edge in the reset, so its first edge after the START is
+  // stepped through its period, with an early and a late reset at each step.
+  task automatic test_cut_start_write();
+    logic [31:0] value;
+    logic [31:0] cycles;
+    logic [31:0] max_wait;
+    realtime     start_edge;
+    real         phase;
+    real         measured;
+    real         fall;
+    int          edges;
+    longint      limit;
+
+    // clk_px must be free to take the START at once, so the histogram clear
+    // after power-up is left to finish first. The reset would drop a request
+    // that waited for it.
+    #(4000.0);
+
+    for (int step = 0; step < 20; step++) begin
+      phase = px_period * (real'(step / 2) + 0.5) / 10.0;
+      image_random = 32'h3C6E_F372 + 32'(step);
+      make_random($sformatf("cut_%0d", step), 6, 5);
+      compute_reference();
+      cfg_write(ADDR_ROI_SIZE, 32'h0405);
+      queue_job();
+
+      // START, taken at the edge after the slip
+      @(posedge clk_cfg);
+      #(1.0);
+      px_slip = wrap_time($realtime - 1.0 + cfg_period + phase - px_rise, px_period);
+      show_access(1'b1, ADDR_CTRL, 32'h1);
+      @(posedge clk_cfg);
+      start_edge = $realtime;
+      @(posedge clk_px);
+      measured = $realtime - start_edge;
+      show_access(1'b1, ADDR_ROI_SIZE, 32'h2727);
+      if (cfg_ack !== 1'b1)
+        `BENCH_ERROR(("%s: START not acknowledged", job_name))
+      if (measured < phase - 0.01 || measured > phase + 0.01)
+        `BENCH_ERROR(("%s: clk_px edge %0.2f ns after the START, set to %0.2f ns", job_name, measured, phase))
+
+      // rst_cfg_n within the ack cycle, the write held through it
+      fall = step % 2 == 0 ? 1.0 : cfg_period - 1.0 - measured;
+      #(fall);
+      rst_cfg_n = 1'b0;
+      #(cfg_reset_min + 2.0);
+      rst_cfg_n = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge clk_cfg);
+        #(1.0);
+        edges++;
+      end while (cfg_ack !== 1'b1 && edges < 8);
+      if (edges != 3)
+        `BENCH_ERROR(("%s: held ROI_SIZE write taken at edge %0d after rst_cfg_n, expected 3", job_name, edges))
+      end_access();
+
+      limit = px_cycle + 2000;
+      wait (roi_count == job_pixels || px_cycle > limit);
+      @(posedge clk_px);
+      if (roi_ready === 1'b1)
+        `BENCH_ERROR(("%s: roi_ready is still high after %0d of %0d pixels", job_name, roi_count, job_pixels))
+      finish_job(cycles, max_wait);
+      cfg_read(ADDR_ROI_SIZE, value);
+      if (value !== 32'h0405)
+        `BENCH_ERROR(("%s: ROI_SIZE reads %h after the job, expected 0405", job_name, value))
+      cfg_read(ADDR_IRQ_STATUS, value);
+      if (value !== 32'h0)
+        `BENCH_ERROR(("%s: IRQ_STATUS reads %h after a job cut by rst_cfg_n", job_name, value))
+      $display("%s: clk_px edge %0.1f ns after the START, rst_cfg_n %0.1f ns after it", job_name, measured,
+               measured + fall);
+
+      // A job that took the wrong size never ends, so it is aborted.
+      if (res_count < job_pixels) begin
+        pulse_px_reset();
+        #(4000.0);
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence and watchdog
   // ---------------------------------------------------------------------------
@@ -317,9 +493,11 @@ module mru_tb_phases;
     $display("test %s, clk_px %0.2f ns", test_name, px_period);
     power_up();
     case (test_name)
-      "engine_reset": test_engine_reset();
-      "last_write":   test_last_write();
-      default:        `BENCH_ERROR(("unknown test %s", test_name))
+      "engine_reset":     test_engine_reset();
+      "last_write":       test_last_write();
+      "port_reset_write": test_port_reset_write();
+      "cut_start_write":  test_cut_start_write();
+      default:            `BENCH_ERROR(("unknown test %s", test_name))
     endcase
 
     repeat (20) @(posedge clk_px);
