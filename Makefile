@@ -20,6 +20,7 @@ include scripts/gating.mk
 include scripts/mutants.mk
 include grade125.mk
 include compact.mk
+include scripts/parameters.mk
 
 # ----------------------------------------------------------------------------
 # Reference model and test images
@@ -134,7 +135,7 @@ hop-slack: $(FINAL_GDS)
 # Landing checks
 # ----------------------------------------------------------------------------
 
-CI_STEPS = cases-check docs bench bench-eco place equiv early check-floorplan scan-shift four-state \
+CI_STEPS = cases-check docs bench bench-eco port-tests place equiv early check-floorplan scan-shift four-state \
            grade-bench grade-place grade-equiv grade-early grade-check-floorplan grade-checks grade-drop-in \
            compact-bench compact-place compact-equiv compact-early compact-check-floorplan
 

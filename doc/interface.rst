@@ -129,7 +129,7 @@ stream and relies on it on the ROI stream.
 has started and falls at the edge of the last transfer, so exactly
 width x height pixels are taken, in raster order with x fastest. ``roi_valid``
 may be 1 at any time. Outside the load phase the pixel waits, and it is taken
-by the load of the next job.
+by the load of the next job. A marker above its mask is clipped to the mask.
 
 3.2  Result stream
 ------------------
@@ -152,7 +152,8 @@ valid in that cycle. ``cfg_rdata`` is 0 in every other cycle and for a write.
 The requester may keep ``cfg_req`` at 1 to make the next access. It is not
 accepted at the edge that ends the ack cycle, but at the edge after it, so
 back-to-back accesses take two cycles each. A write takes effect at the edge at which it is accepted,
-and a read returns the state at that edge.
+and a read returns the state at that edge. Until the edge that accepts it, a
+request may change or be withdrawn.
 
 4.2  Register map
 -----------------
@@ -232,6 +233,26 @@ The fields are given below. Bits not listed read 0 and ignore writes.
        function. The base revision does not decode the offset, which
        reads 0 there as a reserved offset does.
 
+STATUS and IRQ_STATUS follow the ``clk_px`` side through two-flop
+synchronizers. The edges below are counted from the first rising ``clk_cfg``
+edge after the change on the ``clk_px`` side (the ``clk_px`` edge that ends a
+job, or the assertion of ``rst_px_n``), as edge 1. Each figure is one edge
+later where a synchronizer flop resolves late.
+
+======================================================  ================
+Event                                                   ``clk_cfg`` edge
+======================================================  ================
+Job end: IRQ_STATUS sets, if the job may raise it       3
+Job end: a read returns BUSY = 0 and DONE = 1           4
+Job end: a read of IRQ_STATUS returns 1                 4
+Job end: ``irq_done`` rises, if IRQ_ENABLE is 1         4
+``clk_px`` reset: a read returns BUSY = 0 and DONE = 0  4
+======================================================  ================
+
+The reads of a job end and of a ``clk_px`` reset come one edge earlier, at
+edge 3, for a job that was not started since the last ``clk_cfg`` reset,
+because no busy flag holds BUSY then.
+
 5  Job Sequence
 ===============
 
@@ -250,7 +271,12 @@ histogram clear of the previous job or reset has finished. A job ends, and
 DONE rises, only after the last result transfer and after the 256-cycle
 histogram clear that runs during the job. A small ROI therefore takes at least
 about 256 cycles of ``clk_px`` from the start of union-find to its end, even
-when its results have all been sent.
+when its results have all been sent. The ``clk_px`` side ends the job at the
+later of two rising ``clk_px`` edges: the second edge after the last result
+transfer, and the (width x height + 535)th edge after the last ROI transfer,
+at which the clear has finished. A ``rst_px_n`` asserted before that edge
+aborts the job, and DONE stays 0. The register port sees the end as section
+4.2 gives.
 
 6  Interrupt
 ============
@@ -313,8 +339,9 @@ states during each reset are listed below.
 
 After ``rst_px_n`` ends, ``roi_ready`` stays 0 until a START has been accepted
 and the histogram clear has finished. When the START is accepted before the
-clear has finished, ``roi_ready`` rises at exactly the 263rd rising ``clk_px``
-edge after ``rst_px_n`` rises. The count is made up of the stages below.
+clear has finished, ``roi_ready`` rises at the later of the 263rd rising
+``clk_px`` edge after ``rst_px_n`` rises and the fourth ``clk_px`` edge after
+the START is accepted. The count of 263 is made up of the stages below.
 
 ==========  ================================================================
 Edges       Stage

@@ -15,8 +15,8 @@ grayscale dilation, over a region of interest (ROI) of 1 x 1 to 64 x 64
 pixels. The ISP streams the ROI in as (mask, marker) pairs, the block builds a
 union-find forest of the pixels in ten SRAM macros, and the reconstructed
 image streams out in raster order. Every result equals the grayscale
-reconstruction by iterated geodesic dilation of the marker under the mask,
-with 8-connectivity.
+reconstruction by iterated geodesic dilation of min(marker, mask) under the
+mask, with 8-connectivity.
 
 The block also carries the ISP's 137-bit write bus to the frame-buffer
 controller through two register stages, and it is controlled through a
@@ -48,7 +48,10 @@ measured values name the run that gave them (see the run records).
      - 1 to 8
      - Pixels in flight in the union-find pipeline. With neighbour pruning
        the model gives 14,233 union-find cycles on the workload at 4, and
-       the whole job meets its bound with 9% to spare (run bench-1).
+       the whole job meets its bound with 9% to spare (run bench-1). The
+       bound of section 3 is met with 2 to 8 at 4 and 5 threads and with 3
+       to 8 at 6 to 8 threads. Smaller windows are legal but slower (run
+       params-1).
 
 2  Algorithm
 ============
@@ -152,16 +155,19 @@ first accepted ROI pixel to the last result transfer (the CYCLES register).
      -
      - 31,600
 
-The bound on the reference workload is 36,000 cycles with 6 threads and
-42,000 with 4 threads. The other phases take 17,580 cycles, so union-find may
+The bound on the reference workload is 42,000 cycles with 4 and 5 threads and
+36,000 with 6 to 8 threads. ``WINDOW`` 2 to 8 meets it at 4 and 5 threads, and
+3 to 8 at 6 to 8 threads. With ``WINDOW`` 2 the job takes 41,936 cycles at
+every thread count, and with ``WINDOW`` 1 it takes 61,173 (run params-1). The other phases take 17,580 cycles, so union-find may
 take up to 18,420 cycles (4.5 cycles a pixel) before the 6-thread bound is
 missed. The union-find estimate is confirmed by the reference model's access
 statistics (bank accesses and hops per pixel, longest find) on the reference
 workload, a flat 64 x 64 ROI and a long-chain image before ``WINDOW`` is fixed.
 
-The reference workload is a 64 x 64 inspection image made by the project's
-case generator (background gradient, blobs, small defects and noise, with
-marker = mask - 24 clipped at 0). The contention image has five stall sites,
+The reference workload is the test case ``workload``, a 64 x 64 inspection
+image made by the project's case generator (background gradient, blobs, small
+defects and noise, with marker = mask - 24 clipped at 0). The contention ROI
+is the test case ``contention``. It has five stall sites,
 each on its own node bank (banks 0, 2, 4, 5 and 7) and its own mask level. At
 each site, sequencer reads and union writes take the bank in every cycle of
 two bands of rows, and a path-compression write into the bank, left by a
@@ -326,8 +332,10 @@ MAX_WAIT.
 The waits of a job depend only on its image, because union-find starts after
 the load and none of its requesters sees port traffic. A 1 x 1 ROI never has
 two requesters at one bank, so its MAX_WAIT is 0. The base RTL gives the
-MAX_WAIT values below for seven small images, and the testbench expects them
-exactly on both revisions. In the block images the mask is 200 inside the
+MAX_WAIT values below for seven small images with ``NUM_THREADS`` = 4 and
+``WINDOW`` = 4, and the testbench expects them exactly on both revisions.
+Other parameters are held only to the bounds of the paragraph after the
+table. In the block images the mask is 200 inside the
 block and 0 elsewhere, and the marker equals the mask. No pixel is then linked
 and no find is dispatched, so every wait is a sequencer read behind a union
 write. In the bank-pair image each pixel at 150 links the two single-pixel
@@ -605,10 +613,20 @@ detector is disarmed. A request level left over from before a ``clk_px`` reset
 therefore never starts a job.
 
 A job ends with ``px_done`` rising and ``px_busy`` falling in one cycle, and
-CYCLES and MAX_WAIT are captured in the same cycle. ``clk_cfg`` detects a rise
-of the synchronized done only after it has seen it low while out of reset.
-The rise releases the busy flag and sets IRQ_STATUS if the flag was set, that
-is, if the job was started since the last ``clk_cfg`` reset.
+CYCLES and MAX_WAIT are captured in the same cycle. The two levels cross
+through separate synchronizer flops, so ``clk_cfg`` can see the two changes
+in different cycles. After a ``clk_cfg`` reset during a job, BUSY then reads 0
+for a cycle before the synchronized done rises, and a START can be accepted in
+that cycle. A job-seen flop therefore ties each done to its START. It is
+cleared by an accepted START and set while the synchronized ``px_busy`` is 1.
+``clk_cfg`` counts a rise of the synchronized done only after it has seen it
+low while out of reset, and only while the job-seen flop is set. A counted
+rise releases the busy flag and sets IRQ_STATUS if the flag was set, that is,
+if the job was started since the last ``clk_cfg`` reset. A done that reaches
+``clk_cfg`` after a START, but belongs to the job before it, is not counted,
+so BUSY reads 1 from the access after the START until that START's job ends.
+The status timing at the register port is given in the MRU Interface
+Specification, section 4.2.
 
 6.4  Resets
 -----------
@@ -632,6 +650,9 @@ A ``clk_px`` reset alone has these effects:
 A ``clk_cfg`` reset alone has these effects:
 
 * The register port accepts no access until the reset synchronizer releases.
+  A request shown during the reset or before the release is not an access
+  and writes nothing. The ROI size flops have no reset, so the port's access
+  term includes the synchronized reset.
 * ``start_req``, the busy flag, IRQ_ENABLE and IRQ_STATUS are cleared, so
   ``irq_done`` is 0. ROI_SIZE keeps its value.
 * A running job runs on. BUSY reads 1 until it ends, from the synchronized

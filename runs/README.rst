@@ -99,4 +99,5 @@ release-10      448fbe3  sign-off         +1.299    0.00      +0.041  0         
 release-10      448fbe3  sign-off, B      +0.135    0.00      +0.041  0         0    627,719     ``release-10.rst``
 release-10      448fbe3  sign-off, 125    +0.161    0.00      +0.058  0         0    624,614     ``release-10.rst``
 release-10      448fbe3  sign-off, comp.  +1.278    0.00      +0.072  0         0    614,073     ``release-10.rst``
+params-1        f74598b  RTL bench        --        --        --      --        --   --          ``params-1.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
