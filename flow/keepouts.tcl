@@ -66,8 +66,8 @@ foreach inst $macros {
 # Placement: channels and bank-port strips
 # ----------------------------------------------------------------------------
 
-# Cells in the 40 um channels between banks crowd the routes into the macro
-# pins, so the channels are left to buffers by soft blockages.
+# Cells in the channels between banks (MACRO_CHANNEL wide) crowd the routes
+# into the macro pins, so the channels are left to buffers by soft blockages.
 set rows {}
 foreach inst $macros {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x32_c2_bm_bist"} continue

@@ -46,8 +46,8 @@ if {[info exists ::env(CLOCK_TRUNK_SIZING)] && $::env(CLOCK_TRUNK_SIZING)} {
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Registers that take an SRAM's read data, found within three cells of its
-# output pins.
+# Registers that take an SRAM's read data, found within six levels of cells
+# of its output pins.
 proc capture_registers {macro} {
   set found {}
   set nets {}
