@@ -20,7 +20,7 @@ PLACED        = $(FLOW_OUT)/placed.def
 
 FLOORPLAN_FILES = flow/config.mk $(FLOW_CONFIG) flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/pin_order.tsv \
                   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/keepouts.tcl $(LEVEL_FLOORPLAN_FILES)
-PLACE_FILES     = flow/pre_place.tcl flow/post_place.tcl flow/regions.tcl flow/thread_regions.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/reserve.tcl flow/report_place.tcl flow/picture.tcl
+PLACE_FILES     = flow/pre_place.tcl flow/post_place.tcl flow/regions.tcl flow/thread_regions.tcl flow/place_checks.tcl flow/scan_stitch.tcl flow/reserve.tcl flow/pre_detail_place.tcl flow/gate_copies.tcl flow/report_place.tcl flow/picture.tcl
 
 # The netlist comes from synthesis, so the stock flow's own synthesis outputs
 # are marked old and never rebuilt.

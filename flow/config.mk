@@ -66,7 +66,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export CLUSTER_FLOPS          = 0
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_place.tcl
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/reserve.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/pre_detail_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -83,6 +83,15 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                                 $(LAYOUT_CTS_OPTIONS)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+
+# The stages from clk_px to the tree's first branch take the largest drive.
+export CLOCK_TRUNK_SIZING     = 1
+
+# A clock gate whose registers lie more than 700 um apart (about a third of
+# the core width) gets a copy for each further 700 um, so that the builder
+# does not run one branch across the core below it (run regfix-2).
+export GATE_COPY_SPAN         = 700
+
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export BLOCK_SDC              = $(SDC_FILE)
 

@@ -46,8 +46,9 @@ export DROP_UNLOADED          = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The stages from clk_px to the tree's first branch take the largest drive.
-export CLOCK_TRUNK_SIZING     = 1
+# The derivative's narrower core met its targets without clock gate copies,
+# and with copies the insertion missed its target (run regfix-2).
+export GATE_COPY_SPAN         =
 
 # ----------------------------------------------------------------------------
 # Timing repair

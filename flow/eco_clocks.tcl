@@ -2,12 +2,12 @@
 # eco_clocks.tcl : clock leaves that used spare flops may join
 # ============================================================================
 
-# Leaves behind the engine's phase gate alone. Revision B's loss counts run
-# on the engine clock, which runs in every cycle that a thread can lose.
-# Leaves behind a thread's, a slot's or a table entry's gate stop while
-# their registers hold, the free tree runs outside the phase for nothing,
-# and SRAM clock leaves are left out so that the macros' clock arrival stays
-# as it was.
+# Leaves behind the engine's phase gate, or one of its copies, alone.
+# Revision B's loss counts run on the engine clock, which runs in every
+# cycle that a thread can lose. Leaves behind a thread's, a slot's or a
+# table entry's gate stop while their registers hold, the free tree runs
+# outside the phase for nothing, and SRAM clock leaves are left out so that
+# the macros' clock arrival stays as it was.
 proc leaf_sinks {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -43,7 +43,7 @@ set engine_gate u_gate_engine.u_cell
 proc usable_leaf {net} {
   global register_clock leaves block engine_gate
   return [expr {[dict exists $leaves $net] && [clock_root [$block findNet $net]] eq $register_clock
-                && [clock_gates [$block findNet $net]] eq [list $engine_gate]}]
+                && [lmap gate [clock_gates [$block findNet $net]] { regsub {_copy_\d+$} $gate {} }] eq [list $engine_gate]}]
 }
 
 # A leaf that a flop at a place can join with at most 7 sinks

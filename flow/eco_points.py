@@ -1084,8 +1084,8 @@ def tap_weak_nets(patch, netlist, places):
 
 def clocked_spares(netlist, cells, places, spares):
     """Spare flops can only be used where the ECO stage finds a clock leaf
-    for them: a leaf behind the engine's phase gate alone, with at most 6
-    sinks and no SRAM, whose buffer lies within reach. Revision B's loss
+    for them: a leaf behind the engine's phase gate or one of its copies
+    alone, with at most 6 sinks and no SRAM, whose buffer lies within reach. Revision B's loss
     counts run on the engine clock. Other spare flops are left out."""
     def gates_above(net):
         gates = []
@@ -1114,7 +1114,7 @@ def clocked_spares(netlist, cells, places, spares):
         loads = netlist.loads.get(net, [])
         if len(loads) > 6 or any(netlist.cells[load[0]][0].startswith('RM_') for load in loads):
             continue
-        if gates_above(net) == [ENGINE_GATE] and driver[0] in places:
+        if [re.sub(r'_copy_\d+$', '', gate) for gate in gates_above(net)] == [ENGINE_GATE] and driver[0] in places:
             leaves.add(driver[0])
     points = [places[leaf][1:] for leaf in sorted(leaves)]
     kept = {}

@@ -302,8 +302,8 @@ puts "leaf fanout: largest $largest, largest in the thread and bank-port area $l
 
 # Revision B's loss counts are spare flops in the guard area, the box of the
 # find threads' registers (10th to 90th percentile) widened by 150 um. They
-# run on the engine clock, so only leaves behind the engine's phase gate
-# alone count.
+# run on the engine clock, so only leaves behind the engine's phase gate, or
+# one of its copies, alone count.
 set engine_gate u_gate_engine.u_cell
 set needed [expr {2 * $thread_count}]
 set xs {}
@@ -336,7 +336,8 @@ if {![llength $xs]} {
   set reachable 0
   dict for {name net} $leaves {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [clock_root $net] ne "clk_px" || [gates_above $net] ne [list $engine_gate]} continue
+    if {$driver eq "NULL" || [clock_root $net] ne "clk_px"} continue
+    if {[lmap gate [gates_above $net] { regsub {_copy_\d+$} $gate {} }] ne [list $engine_gate]} continue
     lassign [centre [$driver getInst]] leaf_x leaf_y
     lassign $box x1 y1 x2 y2
     if {$leaf_x < $x1 || $leaf_x > $x2 || $leaf_y < $y1 || $leaf_y > $y2} continue
