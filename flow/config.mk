@@ -84,6 +84,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 $(LAYOUT_CTS_OPTIONS)
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 
+# Timing-driven placement left an inverter driving nothing, which stayed to
+# the final block (run regfix-3), so it is removed before the clock tree.
+export DROP_UNLOADED          = 1
+
 # The stages from clk_px to the tree's first branch take the largest drive.
 export CLOCK_TRUNK_SIZING     = 1
 

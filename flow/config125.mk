@@ -28,6 +28,11 @@ export THREAD_REGIONS         = 0
 # about a third faster than routed, so 0.6 ns there gave 0.92 ns routed.
 export SRAM_CLOCK_LEAD        = RM_IHPSG13_1P_1024x64_c2_bm_bist 0.6
 
+# The grade's later repairs remove the inverters that placement leaves
+# driving nothing, and its tree was judged without the removal (run
+# regfix-2).
+export DROP_UNLOADED          = 0
+
 # The east pass-through stage's clock gate is held with its registers. Left
 # by the clock pin, its 2 mm gated branch was the tree's latest (run
 # regfix-2).

@@ -38,10 +38,6 @@ export PASSTHRU_GATES_WITH_STAGES = 1
 # boxes overlap and guide global placement only.
 export THREAD_REGIONS_DROP    = 1
 
-# Timing-driven placement left an inverter driving nothing in the block
-# (run compact-2), which is removed before the clock tree.
-export DROP_UNLOADED          = 1
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

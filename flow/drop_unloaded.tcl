@@ -3,12 +3,12 @@
 # ============================================================================
 
 # Timing-driven global placement can leave a rebuffering inverter whose load
-# was taken over by another buffer. In the compact derivative one of them
-# stayed unloaded to the final block (run compact-2), so there it is removed
-# with its empty output net before the clock tree, and again for any buffer
-# that only fed it (DROP_UNLOADED). Removed before legalization instead, it
-# moved the placement and the tree (run compact-3). The other levels keep
-# their layouts.
+# was taken over by another buffer. In the compact derivative and in the
+# base one of them stayed unloaded to the final block (runs compact-2 and
+# regfix-3), so there it is removed with its empty output net before the
+# clock tree, and again for any buffer that only fed it (DROP_UNLOADED).
+# Removed before legalization instead, it moved the placement and the tree
+# (run compact-3).
 set block [ord::get_db_block]
 set dropped 0
 for {set found 1} {$found} {} {
