@@ -28,7 +28,7 @@ SPARE_PREFIX = 'spare_'
 ENGINE_GATE  = 'u_gate_engine.u_cell'
 LEAF_REACH   = 90.0
 THREAD_REACH = 250.0
-TAP_REACH    = 60.0
+TAP_REACH    = 90.0
 
 # Gates that no spare master carries, as spare masters: the first part of
 # each drives a new net that the second part reads.
@@ -355,9 +355,17 @@ def find_points(base, units, plain, plain_units, contended, contended_units, rep
     report.append('(+ carries the request, - its complement; free is the fanout left of 8)')
     for bank in range(BANKS):
         functions = requests(units, bank)
+        plain_functions = requests(plain_units, bank)
+        # The sequencer loses its bank to the external and union requests
+        lose = plain_functions['ext'] | plain_functions['union']
+        points[('seq_lose', bank)] = {net: polarity for net, polarity in base.matches(functions['ext'] | functions['union'])
+                                      if plain.value(net) ^ (0 if polarity == '+' else plain.mask) == lose}
         report.append('bank %d' % bank)
         for requester in REQUESTERS:
-            candidates = base.matches(functions[requester])
+            # A net that carries the request only while the cut points are
+            # drawn afresh has merged another term into it, and is no point.
+            candidates = [(net, polarity) for net, polarity in base.matches(functions[requester])
+                          if plain.value(net) ^ (0 if polarity == '+' else plain.mask) == plain_functions[requester]]
             point = chain_point(base, candidates)
             others = [describe(base, net, polarity) for net, polarity in candidates if (net, polarity) != point]
             if point is None and requester.startswith('t'):
@@ -691,16 +699,41 @@ def build_patch(base, points, cells, resets, masters):
                        'bank %d: sequencer request masked by a starving thread, complement' % bank)
         # The sequencer's wait counter reads the request with the grant, and
         # keeps the request unmasked: it waits while a starving thread wins.
+        # A load is the counter's where another input carries the grant, or
+        # where it reaches only the bank's wait counter and longest wait.
         grant_nets = points[('seq_grant', bank)]
+        counters = ('%s.seq_wait[' % port_path(bank), '%s.max_wait[' % port_path(bank))
         seq_loads = []
         for instance, pin in netlist.loads.get(seq_net, []):
             master, connections = netlist.cells[instance]
             inputs = [net for other, net in connections.items() if other != pin and other not in cells[master].outputs]
-            if any(net in grant_nets for net in inputs):
+            reached = reached_registers(netlist, cells, instance)
+            if any(net in grant_nets for net in inputs) or (reached and all(name.startswith(counters) for name in reached)):
                 print('eco_points: bank %d keeps %s/%s on the unmasked sequencer request' % (bank, instance, pin))
                 continue
             seq_loads.append((instance, pin))
         moves = [(seq_loads, seq_masked)]
+
+        # Where synthesis formed the sequencer's loss of the bank from the
+        # external and union requests alone, the sequencer and its wait
+        # counter read that loss, which then takes a starving thread as
+        # well. The threads keep it as it is.
+        for index, (lose_net, lose_polarity) in enumerate(sorted(points[('seq_lose', bank)].items())):
+            lose_loads = [(instance, pin) for instance, pin in netlist.loads.get(lose_net, [])
+                          if all(name.startswith(('%s.u_sequencer.' % UNION_FIND,) + counters)
+                                 for name in reached_registers(netlist, cells, instance) or ['none'])]
+            if not lose_loads:
+                continue
+            guarded = patch.net('%s_seq_lose%d' % (tag, index))
+            if lose_polarity == '+':
+                patch.cell('nand3b_1', 'eco_%s_seq_lose%d' % (tag, index), {'A_N': lose_net, 'B': calm[0], 'C': calm[1], 'Y': guarded},
+                           'bank %d: the sequencer also loses to a starving thread' % bank)
+            else:
+                patch.cell('and3_1', 'eco_%s_seq_lose%d' % (tag, index), {'A': lose_net, 'B': calm[0], 'C': calm[1], 'X': guarded},
+                           'bank %d: the sequencer also loses to a starving thread, complement' % bank)
+            moves.append((lose_loads, guarded))
+            print('eco_points: bank %d guards the sequencer loss %s%s at %s' % (bank, lose_polarity, lose_net, ', '.join(
+                '%s/%s' % load for load in lose_loads)))
         for index, (instance, pin, source, polarity) in enumerate(points.get(('side', bank, 'seq'), [])):
             side = patch.net('%s_seq_side%d' % (tag, index))
             if polarity == '+':
@@ -770,7 +803,8 @@ def build_revision(base, patch):
             raise SystemExit('eco_points: cfg_addr[%d] is carried only inverted' % bit)
         address[bit] = net
     ack_name, ack = register_output(base, 'u_regs.cfg_ack')
-    read = base.value('cfg_req') & (base.value(ack['Q']) ^ mask) & (base.value('cfg_we') ^ mask)
+    reset = base.value(ack['RESET_B'])
+    read = base.value('cfg_req') & (base.value(ack['Q']) ^ mask) & (base.value('cfg_we') ^ mask) & reset
     read_net, read_polarity = carrier(base, read, 'the register read strobe')
     flop, connections = register_output(base, 'u_regs.cfg_rdata[0]')
     old = connections['D']
@@ -818,6 +852,28 @@ def cone_registers(netlist, cells, net):
             found.add(netsim.register_name(driver[0]))
             continue
         stack.extend(net for pin, net in connections.items() if pin not in cells[master].outputs)
+    return found
+
+
+def reached_registers(netlist, cells, instance):
+    """Registers that an instance's outputs reach through logic."""
+    found = set()
+    seen = set()
+    master, connections = netlist.cells[instance]
+    stack = [net for pin, net in connections.items() if pin in cells[master].outputs]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for load, pin in netlist.loads.get(current, []):
+            load_master, load_connections = netlist.cells[load]
+            if load_master not in cells:
+                continue
+            if cells[load_master].sequential:
+                found.add(netsim.register_name(load))
+                continue
+            stack.extend(net for other, net in load_connections.items() if other in cells[load_master].outputs)
     return found
 
 
@@ -931,7 +987,7 @@ def main():
     masters = set(spares.values())
     patch = build_patch(patched_base, points, cells, reset_nets(patched_base), masters)
     split = split_fanout(patch, patched_netlist)
-    tapped, beside = tap_weak_nets(patch, patched_netlist, places)
+    tapped, beside = tap_weak_nets(patch, patched_netlist, places, spares)
     usable = clocked_spares(base_netlist, cells, places, spares)
     mapping, targets = assign_spares(patch, patched_netlist, places, usable, beside=beside)
     buffers, heavy = buffer_long_nets(patch, patched_netlist, places, usable, mapping)
@@ -1040,14 +1096,16 @@ def split_fanout(patch, netlist):
     return split
 
 
-def tap_weak_nets(patch, netlist, places):
+def tap_weak_nets(patch, netlist, places, spares):
     """A base net that a logic gate of the smallest drive already carries over
     BUFFER_REACH passes its new loads to a spare buffer beside that gate,
     whose input is then the net's only new load. The new loads would
     otherwise slow the base's own paths on that net: the lost cycle of
     thread 2, a nor2_1 that carries it 430 um to the wait counter, took
-    1.8 ns with the loss count's loads (run rev-b-1). Returns the nets
-    tapped, and for each buffer the place of the gate that it stands by."""
+    1.8 ns with the loss count's loads (run rev-b-1). A net with no spare
+    buffer within TAP_REACH of its gate keeps its new loads, and the
+    timing of the ECO stage judges it. Returns the nets tapped, and for
+    each buffer the place of the gate that it stands by."""
     new_names = {name for name, master, connections, purpose in patch.new_cells}
     tapped = []
     beside = {}
@@ -1068,6 +1126,12 @@ def tap_weak_nets(patch, netlist, places):
         ys = [point[1] for point in points]
         span = max(xs) - min(xs) + max(ys) - min(ys)
         if span <= BUFFER_REACH:
+            continue
+        x, y = places[driver[0]][1:]
+        if not any(master == 'sg13g2_buf_2' and abs(places[spare][1] - x) + abs(places[spare][2] - y) <= TAP_REACH
+                   for spare, master in spares.items()):
+            print('eco_points: %s on %s %s spans %.0f um; no spare buffer within %.0f um, so its new loads stay on it'
+                  % (net, netlist.cells[driver[0]][0].replace('sg13g2_', ''), driver[0], span, TAP_REACH))
             continue
         copy = patch.net(re.sub(r'\W', '_', net) + '_tap')
         buffer = 'eco_tap_%d_buffer' % len(tapped)
