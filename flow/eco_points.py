@@ -1308,7 +1308,11 @@ def assign_spares(patch, netlist, places, spares, mapping=None, heavy=(), beside
         if len(pins) <= 16:
             members[net] = sorted(set(pins))
     cell_nets = {name: sorted({net for net in connections.values() if net in members}) for name, connections in new.items()}
-    weight = {net: (3 if any(other.startswith('eco_b') for other in pins) else 1) * (4 if net in heavy else 1)
+    # The starving flags come from registers and have the whole cycle, while
+    # the requests reach the guard late in cycle 1 of the find hop, so the
+    # guard gates stand by the bank's chain rather than by the threads.
+    weight = {net: (0.25 if re.match(r'eco_net_lc\d+_starving', net) else
+                    3 if any(other.startswith('eco_b') for other in pins) else 1) * (4 if net in heavy else 1)
               for net, pins in members.items()}
 
     def place_of(name, mapping):
@@ -1428,6 +1432,46 @@ def buffer_long_nets(patch, netlist, places, spares, mapping):
             taken.add(spare)
             heavy.add(net)
             found.append((net, span, len(loads), name))
+
+    # A base net of a logic gate of the smallest drive whose new loads stand
+    # over BUFFER_REACH from that gate passes them to a spare buffer beside
+    # it, as tap_weak_nets does for nets that were long already.
+    new_names = {name for name, master, connections, purpose in patch.new_cells}
+    base_nets = sorted({net for name, master, connections, purpose in patch.new_cells
+                        for pin, net in connections.items() if pin not in patch.cells[master].outputs})
+    for net in base_nets:
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] in new_names or driver[0] not in places:
+            continue
+        master = netlist.cells[driver[0]][0]
+        if not re.search(r'_1$', master) or patch.cells[master].sequential:
+            continue
+        x, y = places[driver[0]][1:]
+        new_loads = [(instance, pin) for instance, pin in netlist.loads.get(net, []) if instance in mapping]
+        reach = [abs(places[mapping[instance]][1] - x) + abs(places[mapping[instance]][2] - y) for instance, pin in new_loads]
+        if not reach or max(reach) <= BUFFER_REACH:
+            continue
+        free = [(abs(places[spare][1] - x) + abs(places[spare][2] - y), spare)
+                for spare, spare_master in spares.items() if spare_master.startswith('sg13g2_buf') and spare not in taken]
+        free = [entry for entry in free if entry[0] <= TAP_REACH]
+        if not free:
+            print('eco_points: %s on %s %s takes new loads %.0f um away; no spare buffer within %.0f um'
+                  % (net, master.replace('sg13g2_', ''), driver[0], max(reach), TAP_REACH))
+            continue
+        distance, spare = min(free)
+        driven = patch.net(re.sub(r'\W', '_', net) + '_far')
+        buffer = 'eco_far_%d_buffer' % len(found)
+        patch.cell(spares[spare].replace('sg13g2_', ''), buffer, {'A': net, 'X': driven},
+                   'drives the %d new loads of %s, up to %.0f um from its %s' % (len(new_loads), net, max(reach),
+                                                                               master.replace('sg13g2_', '')))
+        for instance, pin in new_loads:
+            patch.move_load(instance, pin, driven)
+        mapping[buffer] = spare
+        taken.add(spare)
+        heavy.add(net)
+        found.append((net, max(reach), len(new_loads), driver[0]))
+        print('eco_points: %s on %s %s takes new loads %.0f um away; they go to %s' % (net, master.replace('sg13g2_', ''),
+              driver[0], max(reach), buffer))
     return found, heavy
 
 

@@ -42,6 +42,15 @@ namespace eval spares {
     sg13g2_sdfrbp_1 1 sg13g2_antennanp 1
   }
 
+  # Each bank's priority chain takes a cluster of what revision B's guard of
+  # one bank maps onto, with buffers for its long nets
+  set chain_plan {
+    sg13g2_and2_1 4   sg13g2_nor2b_1 4   sg13g2_a22oi_1 3   sg13g2_nand3b_1 3
+    sg13g2_a21oi_1 2  sg13g2_nor2_1 2    sg13g2_nand2_1 2   sg13g2_inv_1 2
+    sg13g2_or2_1 2    sg13g2_nand2b_1 2  sg13g2_o21ai_1 1
+    sg13g2_buf_2 4    sg13g2_buf_4 2
+  }
+
   # Register patterns that place each unit's cluster
   set units {
     regs   {u_regs.*}
@@ -287,6 +296,43 @@ namespace eval spares {
     place_cluster $unit [list [percentile $xs 0.5] [percentile $ys 0.5]] [dealt $unit_plan]
   }
 
+  # A bank's chain lies wherever placement put the logic between the threads
+  # and the bank's read and write requests, so its cluster stands at the
+  # median of the logic within four cells ahead of those registers.
+  for {set bank 0} {$bank < 8} {incr bank} {
+    set nets {}
+    foreach inst [registers "u_union_find.g_bank?\\\[$bank?\\\].u_port.*_pending*"] {
+      lappend nets [[$inst findITerm D] getNet]
+    }
+    set xs {}
+    set ys {}
+    set seen {}
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[dict exists $seen [$inst getName]] || [string match sg13g2_s*df* [[$inst getMaster] getName]]} continue
+        dict set seen [$inst getName] 1
+        lassign [center $inst] x y
+        lappend xs $x
+        lappend ys $y
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {![llength $xs]} {
+      error "spares: no logic ahead of bank $bank's pending registers"
+    }
+    place_cluster "c$bank" [list [percentile $xs 0.5] [percentile $ys 0.5]] [dealt $chain_plan]
+  }
+
   # Legalization moves the spares alone, so that the placement and the clock
   # tree stay as they were built.
   set statuses {}
@@ -308,7 +354,7 @@ namespace eval spares {
   }
   puts [format "spares: largest move in legalization %.1f um" [expr {$largest / double($dbu)}]]
 
-  puts "spares: [llength $guard_sites] guard sites, [llength $grid_sites] grid sites, [expr {[llength $units] / 2}] unit clusters"
+  puts "spares: [llength $guard_sites] guard sites, [llength $grid_sites] grid sites, [expr {[llength $units] / 2}] unit clusters, 8 chain clusters"
   puts "spares: $spare_count spare cells and $tie_count tie cells placed"
   dict for {master count} [lsort -stride 2 -index 0 $counts] {
     puts [format "spares: %-18s %4d" $master $count]
