@@ -883,7 +883,8 @@ trunk to the east column. With the east gate among its registers, the tree
 builder had to reach it 2 mm from the pin and delayed the whole tree to
 match (skew 153 ps, insertion 1.74 ns, run skew-2). With the gate at the
 root the tree met both targets (run skew-3), and every stage register lies
-within 135 um of its pin (run route-3).
+within 135 um of its pin (run route-3). The 125 MHz grade holds the east
+gate among its registers (section 12.3).
 
 7.5  Routing layers
 -------------------
@@ -906,7 +907,7 @@ revision B that no spare master carries is built from spare masters (an
 A21O as an A21OI and an inverter), and a flop without the inverted output
 takes the spare scan flop, whose extra output stays open.
 
-The spares are placed in three kinds of area, listed below.
+The spares are placed in four kinds of area, listed below.
 
 ====================================  ==========================================  =========
 Area                                  Place                                       Cells
@@ -920,13 +921,22 @@ Grid                                  200 um grid over the rest of the core,    
                                       cells a site
 Register port, loader, sorter,        Median place of each unit's registers       4 x 31
 output
+Priority chain of each bank           Median place of the logic within four       8 x 33
+                                      cells ahead of the bank's pending
+                                      registers
 ====================================  ==========================================  =========
 
 The guard area holds twice the guard's mapped cells of each master, and
 buffers for its long nets. Its masters are dealt out in turn over its 124
 sites, so that each master recurs every few sites. Each unit cluster holds
 two or three cells of each master, among them the NOR3 and NAND3 of the
-REVISION decode beside the register port.
+REVISION decode beside the register port. Each chain cluster holds what
+revision B's guard of one bank maps onto, with four buffers of drive 2 and
+two of drive 4. Placement puts a bank's chain between the threads and the
+bank's port, and on the layout of the register-port fix the chains of the
+western banks lay up to 300 um outside the guard area, where revision B's
+guard took spares 170 um from its nets on average and missed setup by
+1.14 ns (run regfix-4).
 
 The spares are added once the clock tree is built and repaired, by query
 of the placed registers (``flow/spares.tcl``). Every other cell is locked
@@ -1055,6 +1065,21 @@ long wire to the macro loads no other leaf. The tree is sized as follows:
 * Stage delays at the slow corner give 1.35 to 1.6 ns, so the insertion target
   is 1.7 ns.
 * The register skew target is 150 ps at the slow corner's extraction.
+
+The builder balances every branch against the longest, which runs under
+the clock gate whose registers lie farthest apart. The engine's phase gate
+clocks registers over 1.8 mm of the centre band. A gate whose loads span
+more than 700 um (5th to 95th percentile, about a third of the core width)
+therefore gets a copy for each further 700 um of that span before
+legalization (``flow/gate_copies.tcl``, ``GATE_COPY_SPAN``). Each copy
+takes the clock, enable and test enable nets of its gate and an equal
+share of its loads along the span's longer axis, and ``gate_places.tcl``
+then places it at the mean of its registers. The stages from the clock
+pin to the tree's first branch take the largest drive of their kind after
+the tree is built, because they carry every clock edge. Repair inverters
+that placement leaves driving nothing are removed before the tree. The
+builder's insertion still moves by up to 0.3 ns between placements of one
+netlist (run regfix-2).
 
 The tree builder balances on wires estimated from the kit's extraction
 rules. Without them it priced the long trunks about 60 ps slower than routed
@@ -1331,19 +1356,32 @@ then has no clock skew, since the ECO cannot add a delay cell, and a link
 ahead of a flop on another leaf missed hold by 16 to 39 ps (run eco-5).
 Where no such place is in reach, the flop joins the nearest leaf within
 100 um that keeps at most 7 sinks, or 8. Only leaves behind the engine's
-phase gate alone are used, since revision B's RTL clocks the loss counts on
-the engine clock (section 6.5), and the stage stops where none is in reach.
+phase gate or one of its copies (section 9.1) alone are used, since
+revision B's RTL clocks the loss counts on the engine clock (section 6.5),
+and the stage stops where none is in reach.
 The loss counts therefore take only spare flops within 90 um of such a leaf
 with at most 6 sinks, and within 250 um of their thread's registers, so
 that each count stands beside its thread's lost grant. A base net that the
 guard would load past the fanout limit of 8 passes its new loads to a spare
 buffer. So does a base net that a logic gate of the smallest drive already
-carries over 150 um, through a spare buffer within 60 um of that gate, so
+carries over 150 um, through a spare buffer within 90 um of that gate, so
 that the new loads do not slow the base's own paths on the net: each
 thread's lost cycle runs from the grant logic to the wait counter over 375
 to 590 um, and thread 2's nor2_1 took 1.8 ns to drive it with the loss
-count's loads (run rev-b-1). The points list gives every spare used with its new
-purpose.
+count's loads (run rev-b-1). A net with no spare buffer within that reach
+keeps its new loads, and the stage's timing judges it. The points list
+gives every spare used with its new purpose.
+
+The search takes as a point only a net that carries its function on the
+plain patterns as well as on those with cut points, since a net that
+carries it only with the cut points has merged another term into it. Where
+synthesis formed the sequencer's loss of a bank from the external and union
+requests alone, the sequencer and its wait counter read that loss, and the
+guard then adds the starving threads to it for those loads. The threads
+keep the plain loss. The register read strobe of the REVISION decode
+includes the synchronized ``clk_cfg`` reset, as the register port's access
+does (section 6.4). These rules came with the layout of the register-port
+fix (run regfix-4).
 
 Only nets whose pins changed are routed again, on Metal2 to Metal5, and a
 net that breaks the antenna rules takes a spare diode (section 7.6). Timing
@@ -1452,6 +1490,12 @@ buffer, chosen as in section 9.1 but aimed at its capture registers' mean
 arrival less a lead (``SRAM_CLOCK_LEAD`` of the grade's layout settings).
 The tree builder never sees the SRAM pins, so the lead costs the register
 tree nothing.
+
+The grade holds the east pass-through stage's clock gate among its
+registers, as the compact derivative does, because with the gate beside the
+clock pin its 2 mm gated branch was the latest of the tree after the clock
+gate copies of section 9.1 (run regfix-2). It keeps the repair inverters
+that its placement leaves driving nothing, which its later repairs remove.
 
 The read needs about 0.59 ns of lead on the routed tree (section 12.2), so
 the plan takes 0.65 to 1.0 ns, and the own clock check holds the routed
