@@ -13,9 +13,36 @@ foreach bterm [$block getBTerms] {
 }
 
 # The checker pairs no copy of a clock gate with the RTL's one gate. A copy
-# that takes the same clock, enable and test enable nets as its original is
-# the same gate, so its loads go back to the original here, and a copy on
-# any other net stops the check.
+# whose clock, enable and test enable come from the same nets as its
+# original's, through buffers and pairs of inverters alone, is the same gate,
+# so its loads go back to the original here, and a copy fed otherwise stops
+# the check. After the clock tree the two clock pins hang on different
+# leaves of one tree.
+proc source_net {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} break
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set input "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    set net $input
+  }
+  if {$net eq "NULL"} {
+    return [list NULL $inverted]
+  }
+  return [list [$net getName] $inverted]
+}
+
 set folded 0
 foreach copy [$block getInsts] {
   if {![regexp {^(.*)_copy_\d+$} [$copy getName] -> name]} continue
@@ -25,8 +52,8 @@ foreach copy [$block getInsts] {
     error "write_netlist: [$copy getName] has no original $name"
   }
   foreach pin {CLK GATE SCE} {
-    if {[[$copy findITerm $pin] getNet] ne [[$original findITerm $pin] getNet]} {
-      error "write_netlist: [$copy getName] takes another $pin net than $name"
+    if {[source_net [[$copy findITerm $pin] getNet]] ne [source_net [[$original findITerm $pin] getNet]]} {
+      error "write_netlist: [$copy getName] takes its $pin from another net than $name"
     }
   }
   set target [[$original findITerm GCLK] getNet]
