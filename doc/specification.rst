@@ -1133,15 +1133,17 @@ Own clock check, routed slow corner   insertion                    1.7 ns
 Own clock check, routed slow corner   SRAM pin to its registers    +-100 ps
 ====================================  ===========================  ==========
 
-The step does not reach its goal. The east pass-through stage binds the
-window, and no drive step moves it.
-Each inverter of drive 4 at the end of its branch slows its siblings more
+On release 3.1's base the step did not reach its goal, because the east
+pass-through stage bound the window and no drive step moved it. Each
+inverter of drive 4 at the end of its branch slows its siblings more
 than it speeds itself when sized up, and the two inverters of drive 16
 above them cannot grow. Two ways of placing its gate among its registers
 were tried and dropped (run skew-6). Held in the east stage's region, the
 gate met 125 ps at every corner, but the whole block was placed again and
 revision B then needed more spare buffers than the base holds. Moved after
-placement, it took the builder's insertion delay to 1.8 to 2.1 ns.
+placement, it took the builder's insertion delay to 1.8 to 2.1 ns. On
+release 4.1's base the step sized 3 stages and left a routed spread of
+112.9 ps (run release-11).
 
 The own clock check extracts the routed wires as the sign-off command's
 slow corner does, with the kit's capacitance times 1.12 and the technology
@@ -1160,20 +1162,23 @@ not balanced (MRU Design Review, section 5, finding C1).
 
 The table gives the figures before and after the balance step:
 
-==========================================  ==================  ==================
-Figure                                      Release 2.0 base    Release 3.1 base
-==========================================  ==================  ==================
-clk_px insertion, own check                 1.476 to 1.650 ns   1.503 to 1.641 ns
-clk_px register skew, own check             173 ps              138 ps
-SRAM clock pin offsets, own check           -39 to +52 ps       -36 to +52 ps
-Sign-off arrivals, slow corner              173 ps              138.5 ps
-Sign-off arrivals, typical corner           165 ps              157.0 ps
-Sign-off arrivals, fast corner              165 ps              159.5 ps
-Clock stages sized by the balance step      --                  18
-==========================================  ==================  ==================
+==========================================  ==================  ==================  ==================
+Figure                                      Release 2.0 base    Release 3.1 base    Release 4.1 base
+==========================================  ==================  ==================  ==================
+clk_px insertion, own check                 1.476 to 1.650 ns   1.503 to 1.641 ns   1.585 to 1.691 ns
+clk_px register skew, own check             173 ps              138 ps              106 ps
+SRAM clock pin offsets, own check           -39 to +52 ps       -36 to +52 ps       -15 to +43 ps
+Sign-off arrivals, slow corner              173 ps              138.5 ps            105.9 ps
+Sign-off arrivals, typical corner           165 ps              157.0 ps            117.4 ps
+Sign-off arrivals, fast corner              165 ps              159.5 ps            131.6 ps
+Clock stages sized by the balance step      --                  18                  3
+==========================================  ==================  ==================  ==================
 
 The release 2.0 figures are those of run skew-4 and of run release-8's
-sign-off reports, and the release 3.1 figures those of run release-9.
+sign-off reports, the release 3.1 figures those of run release-9 and the
+release 4.1 figures those of run release-11. The copies of the clock gates
+shortened the branches that the balance step had to reach, and on release
+4.1's base every corner's spread lies under 150 ps.
 
 Leaves carry at most 8 sinks, the Liberty fanout limit, and at most 6 in the
 thread and bank-port areas. Every leaf there keeps two free slots under the
@@ -1507,7 +1512,9 @@ less, and the query can only take a tree buffer within 500 um of the pin.
 The grade asks 0.6 ns and gets the input net of ``clkbuf_leaf_3_clk_px``,
 0.75 ns routed (run grade-3). Asking 0.7 or 0.9 ns gave the same net, and
 twice the reach took the root net, 1.13 ns, which raised the register skew
-to 156 ps (run grade-3).
+to 156 ps (run grade-3). On release 4.1's layout the query took a net that
+gives 667 ps of lead on the routed tree, and the sign-off command's worst
+setup slack is +0.085 ns on the same read (run release-11).
 
 The lead moves time from the sort memory's input paths to its read. Its
 address, data, mask and enable paths lose the lead at the slow corner and
@@ -1821,27 +1828,29 @@ routed figures are given in section 13.9.
 -------------
 
 The derivative's targets are given below against the routed block of run
-compact-4, by the own checks and the sign-off command.
+compact-4 (release 4.0) and of run release-11 (release 4.1), by the own
+checks and the sign-off command.
 
-======================================  ====================  ==================
-Target                                  Limit                 Run compact-4
-======================================  ====================  ==================
-Die area                                <= 2,381,000 um2      2,378,170 um2
-Starting utilization (placed)           67.2% +- 5 points     67.8%
-clk_px insertion, slow                  <= 1.7 ns             1.450 to 1.583 ns
-Register skew, slow, typical, fast      < 150 ps each         132, 104, 96 ps
-SRAM clock pins to capture registers    within 100 ps         -27 to +35 ps
-Hop cycle 1 setup slack, slow           >= 1.5 ns             2.757 ns
-Setup slack, slow; hold slack, fast     >= 0                  +1.278, +0.072 ns
-Static IR drop, worst rail              3%, block 2%          0.083%
-Power, reference workload               <= 26.0 mW            20.40 mW
-Reference workload                      <= 42,000 cycles      32,839 cycles
-Contention ROI, longest wait            <= 12 cycles          5 cycles
-Spare cells, free leaf slots            section 7.6, >= 8     676, 330
-======================================  ====================  ==================
+======================================  ====================  ==================  ==================
+Target                                  Limit                 Run compact-4       Run release-11
+======================================  ====================  ==================  ==================
+Die area                                <= 2,381,000 um2      2,378,170 um2       2,378,170 um2
+Starting utilization (placed)           67.2% +- 5 points     67.8%               67.7%
+clk_px insertion, slow                  <= 1.7 ns             1.450 to 1.583 ns   1.540 to 1.662 ns
+Register skew, slow, typical, fast      < 150 ps each         132, 104, 96 ps     122, 124, 131 ps
+SRAM clock pins to capture registers    within 100 ps         -27 to +35 ps       -13 to +49 ps
+Hop cycle 1 setup slack, slow           >= 1.5 ns             2.757 ns            2.321 ns
+Setup slack, slow; hold slack, fast     >= 0                  +1.278, +0.072 ns   +1.311, +0.041 ns
+Static IR drop, worst rail              3%, block 2%          0.083%              0.102%
+Power, reference workload               <= 26.0 mW            20.40 mW            20.15 mW
+Reference workload                      <= 42,000 cycles      32,839 cycles       32,839 cycles
+Contention ROI, longest wait            <= 12 cycles          5 cycles            5 cycles
+Spare cells, free leaf slots            section 7.6, >= 8     676, 330            936, 472
+======================================  ====================  ==================  ==================
 
-The spares are 676 cells and 219 tie cells, the 28 spare flops among them,
-legalized at most 115.6 um from their planned places, since the core is
-denser than the base's. Routed with its clock tree, repair buffers, spares
-and decap cells, the block fills 68.9% of the core by the sign-off
-command's count.
+In run release-11 the spares are 936 cells and 315 tie cells, with the
+chain clusters of section 7.6, legalized at most 58.6 um from their planned
+places. Routed with its clock tree, repair buffers, spares and decap cells,
+the block fills 69.1% of the core by the sign-off command's count. In run
+compact-4 the spares were 676 cells and 219 tie cells and the block filled
+68.9%.
