@@ -10,33 +10,33 @@ MRU Integration Notes
 1  Block
 ========
 
-The MRU is a hard block of one flat level (``mru``) in IHP SG13G2, with a die
-of 2,176.32 x 1,459.08 um that was fixed at RTL freeze. It contains ten SRAM
-macros and 38,254 placed standard cells, by the sign-off command's count on
-the routed database of run release-9. They include 736 spare cells and the
-255 tie cells of their inputs, as the spare placement of the same run
-reports them. It is closed at 100 MHz at the slow corner.
-The ISP's 137-bit write bus to the frame-buffer controller crosses the block
-from west to east through two register stages. Signals use Metal1 to Metal5,
-and TopMetal1 and TopMetal2 carry the block's power grid, so the chip routes
-no signals over the block. Ports and protocols are specified in the MRU
-Interface Specification. Release 3.1 differs from release 2.0 only in the
-``clk_px`` tree, where 18 buffers and inverters were resized after detailed
-routing to narrow the register skew. Its placement, pins, macros and power
-grid are those of release 2.0.
+The MRU is a hard block of one flat level (``mru``) in IHP SG13G2, with a
+die of 2,176.32 x 1,459.08 um that was fixed at RTL freeze. It contains ten
+SRAM macros and 37,645 placed standard cells, by the sign-off command's
+count on the routed database of run release-11. They include 1,000 spare
+cells and the 318 tie cells of their inputs, as the spare placement of the
+same run reports them. It is closed at 100 MHz at the slow corner. The ISP's
+137-bit write bus to the frame-buffer controller crosses the block from west
+to east through two register stages. Signals use Metal1 to Metal5, and
+TopMetal1 and TopMetal2 carry the block's power grid, so the chip routes no
+signals over the block. Ports and protocols are specified in the MRU
+Interface Specification. Release 4.1 carries a fix of the register port,
+for which every level was placed and routed again. The outline, pins, macro
+places and power grid are those of release 2.0, and the placement, clock
+tree and spare cells are new.
 
 Two revisions are delivered. Revision B adds a starvation guard to the bank
-arbiters as a metal-only change on the base's spare cells. It adds, moves,
-removes and resizes no cell and shares every base layer with the base
-revision, so the macros, pins, power grid and supply straps below hold for
-both. Its clock tree differs only in the eight spare flops of its loss
-counts, which join existing register leaves. The sign-off command's frozen
-check of revision B, which includes ``base_layers`` along with the ports,
-pins, pin order, outline and clock tree (the spare flops excepted), passed
-(run release-9). Revision B also adds the read-only
-REVISION register at offset 0x20, which reads 1 on revision B and 0 on the
-base, so software can tell which revision it runs on (MRU Interface
-Specification, section 4.2).
+arbiters as a metal-only change on 201 of the base's spare cells, by the ECO
+stage's log of run release-11. It adds, moves, removes and resizes no cell
+and shares every base layer with the base revision, so the macros, pins,
+power grid and supply straps below hold for both. Its clock tree differs
+only in the eight spare flops of its loss counts, which join six existing
+register leaves. The sign-off command's frozen check of revision B, which
+includes ``base_layers`` along with the ports, pins, pin order, outline and
+clock tree (the spare flops excepted), passed (run release-11). Revision B
+also adds the read-only REVISION register at offset 0x20, which reads 1 on
+revision B and 0 on the base, so software can tell which revision it runs on
+(MRU Interface Specification, section 4.2).
 
 A 125 MHz grade, a new layout with revision B's function in the same outline
 and pins, is described in section 8. The compact derivative, a new layout of
@@ -100,32 +100,47 @@ rst_cfg_n   low for at      Asserted asynchronously, released inside the
 ==========  ==============  ================================================
 
 Both resets must be asserted at power-up, with both clocks running. Each
-reset may also be asserted alone. The reasons for the minimum lengths and the
-effect of a reset of one domain alone are given in the MRU Specification,
-section 6.4. In scan shift both clocks run at 50 ns, and with ``test_mode`` at
-1 the resets act directly from their pins.
+reset may also be asserted alone. The reasons for the minimum lengths and
+the effect of a reset of one domain alone are given in the MRU
+Specification, section 6.4. A register-port request that is shown while
+``rst_cfg_n`` or its synchronizer holds the port is not an access. After a
+``clk_cfg`` reset, the end of a job clears only the busy flag of the job
+that its own START began, so a job that ran through the reset cannot end a
+job started after it (MRU Interface Specification, sections 4.2 and 9). In
+scan shift both clocks run at 50 ns, and with ``test_mode`` at 1 the resets
+act directly from their pins.
 
 The mean clock arrival at the registers, which the chip uses to balance the
 neighbours against the block, is given below for each corner and revision.
 It is the mean arrival that the sign-off command reports for each clock,
 against which it also measures the port skew, on the routed databases of
-run release-9. The timing views carry the same tree as clock tree paths.
+run release-11. The timing views carry the same tree as clock tree paths.
 
 ===================  ==========  ==========  ============  ============
 Corner               clk_px,     clk_cfg,    clk_px,       clk_cfg,
                      base        base        revision B    revision B
 ===================  ==========  ==========  ============  ============
-slow, 1.08 V, 125 C  1.556 ns    0.339 ns    1.556 ns      0.339 ns
-typ, 1.20 V, 25 C    1.012 ns    0.216 ns    1.012 ns      0.216 ns
-fast, 1.32 V, -40 C  0.706 ns    0.147 ns    0.706 ns      0.147 ns
+slow, 1.08 V, 125 C  1.640 ns    0.343 ns    1.642 ns      0.344 ns
+typ, 1.20 V, 25 C    1.037 ns    0.214 ns    1.038 ns      0.215 ns
+fast, 1.32 V, -40 C  0.689 ns    0.143 ns    0.690 ns      0.144 ns
 ===================  ==========  ==========  ============  ============
 
-At the slow corner every ``clk_px`` port register lies within 86 ps of that
-mean on the base and within 85 ps on revision B, by the sign-off command's
-port skew (run release-9). The mean ``clk_px`` arrival of revision B is
-0.6 ps later than that of the base at the slow corner and less than 0.4 ps
-later at the others, and its ``clk_cfg`` arrival differs by less than 1 ps
-(run release-9).
+At the slow corner every ``clk_px`` port register lies within 50 ps of that
+mean on the base and within 49 ps on revision B, by the sign-off command's
+port skew (run release-11). The mean ``clk_px`` arrival of revision B is
+1.8 ps later than that of the base at the slow corner, 1.2 ps later at the
+typical corner and 0.8 ps later at the fast corner, and its ``clk_cfg``
+arrival differs by less than 1 ps (run release-11).
+
+A clock gate whose registers spread over more than 700 um is copied before
+legalization, and each copy takes the clock, enable and test enable nets of
+its gate and a share of its registers. The base holds 11 such copies, by
+the layout log of run release-11: two of the engine's gate, one each of the
+loader's and the resolve unit's gates, and one each of the union unit's
+work, write and five entry gates. Revision B keeps them. The netlists of
+the views therefore hold more clock gates than the RTL, each copy named
+after its original with ``_copy_1`` or ``_copy_2``, and an equivalence
+check against the RTL must pair every copy with its original.
 
 4  Pass-Through
 ===============
@@ -159,48 +174,48 @@ all                           both      shift  20 ns        20 ns
 The chip must meet the same figures from its side. The time that these
 budgets leave inside the block is derived in the MRU Specification, section
 9.2. It is compared below with the worst slack of each interface in the
-timing reports of the base revision's views (run release-9), with setup at the
-slow corner and hold at the fast corner in functional mode.
+timing reports of the base revision's views (run release-11), with setup at
+the slow corner and hold at the fast corner in functional mode.
 
 ==============================  =======  ===========  ==============  ==============
 Interface                       Budget   Left inside  Setup, slow     Hold, fast
 ==============================  =======  ===========  ==============  ==============
-ROI stream in                   4.5 ns   5.2 ns       2.727 ns        0.105 ns
-``roi_ready`` out               4.5 ns   5.2 ns       3.869 ns        0.272 ns
-``res_ready`` in                4.0 ns   5.7 ns       2.825 ns        0.152 ns
-Result stream out               4.0 ns   5.7 ns       4.837 ns        0.150 ns
-Pass-through in                 5.5 ns   4.2 ns       3.165 ns        0.108 ns
-Pass-through out                5.0 ns   4.7 ns       3.737 ns        0.115 ns
-Register port in                12 ns    12.7 ns      10.036 ns       0.127 ns
-Register port and irq out       12 ns    12.7 ns      11.479 ns       0.134 ns
-Reset inputs (max delay)        10 ns    10 ns        8.904 ns        none
+ROI stream in                   4.5 ns   5.2 ns       2.347 ns        0.104 ns
+``roi_ready`` out               4.5 ns   5.2 ns       3.735 ns        0.283 ns
+``res_ready`` in                4.0 ns   5.7 ns       3.152 ns        0.109 ns
+Result stream out               4.0 ns   5.7 ns       4.781 ns        0.133 ns
+Pass-through in                 5.5 ns   4.2 ns       3.025 ns        0.098 ns
+Pass-through out                5.0 ns   4.7 ns       3.755 ns        0.109 ns
+Register port in                12 ns    12.7 ns      10.544 ns       0.137 ns
+Register port and irq out       12 ns    12.7 ns      11.356 ns       0.132 ns
+Reset inputs (max delay)        10 ns    10 ns        9.323 ns        none
 ==============================  =======  ===========  ==============  ==============
 
 In shift mode the worst port setup slack of the base, the reset inputs
-aside, is 26.825 ns at the slow corner and the worst port hold slack
-0.105 ns at the fast corner (run release-9).
+aside, is 26.847 ns at the slow corner and the worst port hold slack
+0.098 ns at the fast corner (run release-11).
 
 Revision B has the same budgets. Its port slack is given below, from the
-timing reports of its views (run release-9), read as for the base.
+timing reports of its views (run release-11), read as for the base.
 
 ==============================  ==============  ==============
 Interface                       Setup, slow     Hold, fast
 ==============================  ==============  ==============
-ROI stream in                   2.725 ns        0.105 ns
-``roi_ready`` out               3.851 ns        0.276 ns
-``res_ready`` in                2.824 ns        0.152 ns
-Result stream out               4.753 ns        0.154 ns
-Pass-through in                 3.164 ns        0.108 ns
-Pass-through out                3.737 ns        0.120 ns
-Register port in                9.905 ns        0.127 ns
-Register port and irq out       11.479 ns       0.134 ns
-Reset inputs (maximum delay)    8.904 ns        --
+ROI stream in                   2.347 ns        0.105 ns
+``roi_ready`` out               3.756 ns        0.282 ns
+``res_ready`` in                3.153 ns        0.109 ns
+Result stream out               4.875 ns        0.133 ns
+Pass-through in                 3.024 ns        0.098 ns
+Pass-through out                3.756 ns        0.120 ns
+Register port in                10.370 ns       0.138 ns
+Register port and irq out       11.377 ns       0.124 ns
+Reset inputs (maximum delay)    9.323 ns        --
 ==============================  ==============  ==============
 
 In shift mode the worst port setup slack of revision B, the reset inputs
-aside, is 26.824 ns at the slow corner and the worst port hold slack
-0.105 ns at the fast corner (run release-9). The sign-off command's timing
-of revision B, which covers both modes, passed (run release-9).
+aside, is 26.847 ns at the slow corner and the worst port hold slack
+0.098 ns at the fast corner (run release-11). The sign-off command's timing
+of revision B, which covers both modes, passed (run release-11).
 
 6  Power
 ========
@@ -215,25 +230,25 @@ grid and the block grid, since their drops add. The block's grid is held to
 to those pins within 1% (10.8 mV).
 
 The drop inside the block is compared with that share below. The sign-off
-command measured it on both revisions in run release-9 at the typical corner,
+command measured it on both revisions in run release-11 at the typical corner,
 with the activity of the reference workload and each TopMetal2 strap fed at
 both ends.
 
 =====  ============  =================  =================  ===============
 Rail   Block share   Base               Revision B         Share taken
 =====  ============  =================  =================  ===============
-VDD    21.6 mV       0.828 mV (0.07%)   0.829 mV (0.07%)   4%
-VSS    21.6 mV       0.919 mV (0.08%)   0.923 mV (0.08%)   4%
+VDD    21.6 mV       0.846 mV (0.07%)   0.851 mV (0.07%)   4%
+VSS    21.6 mV       0.823 mV (0.07%)   0.828 mV (0.07%)   4%
 =====  ============  =================  =================  ===============
 
 The IR-drop report of the views feeds the straps at the same points but
 takes the default activity of 0.1 transitions per clock period on every
-input. On the base it gives 66.6 mW, 3.2 times the workload's power, and a
-worst drop of 5.05 mV on ``VDD`` and 5.00 mV on ``VSS``, 23% of the block
-share (run release-9). Run views-1 gave 78.1 mW and 4.96 mV on an earlier
-database. On revision B the report gives 67.0 mW and a worst drop of
-5.12 mV on ``VDD`` and 5.06 mV on ``VSS``, 24% of the block share (run
-release-9).
+input. On the base it gives 49.1 mW, 2.3 times the workload's power, and a
+worst drop of 4.16 mV on ``VDD`` and 4.39 mV on ``VSS``, 20% of the block
+share (run release-11). Run views-1 gave 78.1 mW and 4.96 mV on an earlier
+database. On revision B the report gives 49.4 mW and a worst drop of
+4.23 mV on ``VDD`` and 4.42 mV on ``VSS``, 20% of the block share (run
+release-11).
 
 6.2  Workload power
 -------------------
@@ -241,22 +256,22 @@ release-9).
 The power of the reference workload run is given below for both revisions.
 On the base the run takes 332.2 us at 10 ns and holds one job on a 64 x 64
 ROI of 32,853 cycles. On revision B it takes 332.1 us, with a job of 32,839
-cycles. The sign-off command computed the power in run release-9 at the
+cycles. The sign-off command computed the power in run release-11 at the
 typical corner in functional mode, from the activity of each revision's
 testbench run. That run has no cell delays, so glitch power is left out.
 
 =====================  ==========  ============
 Group                  Base        Revision B
 =====================  ==========  ============
-Clock tree             3.42 mW     3.42 mW
-Registers              7.07 mW     7.08 mW
-Combinational logic    2.61 mW     2.62 mW
+Clock tree             3.52 mW     3.53 mW
+Registers              7.06 mW     7.07 mW
+Combinational logic    2.66 mW     2.69 mW
 SRAM macros            7.71 mW     7.71 mW
-Total                  20.80 mW    20.84 mW
+Total                  20.94 mW    21.00 mW
 =====================  ==========  ============
 
-Of each total, 0.01 mW is leakage. The whole run takes 6.91 uJ on the base
-and 6.92 uJ on revision B (run release-9).
+Of each total, 0.01 mW is leakage. The whole run takes 6.96 uJ on the base
+and 6.98 uJ on revision B (run release-11).
 
 7  Hand-Off Views
 =================
@@ -280,9 +295,8 @@ Revision B  ``build/eco/flow/6_final.odb``                    ``make views-eco``
 
 ``make views-eco`` stops with a message while revision B's folder does not
 exist, and ``make views-eco-check`` reads that folder back. The views of
-release 3.1 were built and read back in run release-9 for both revisions,
-from the routed base database and from revision B's ECO database of the same
-build.
+both revisions were built and read back in run release-11, from the routed
+base database and from revision B's ECO database of the same build.
 
 7.2  Files
 ----------
@@ -322,37 +336,36 @@ arcs in the models.
 
 The models hold the block's clock tree as clock tree paths, so the chip must
 time them with propagated clocks. An ideal clock takes the insertion delay
-out of every arc. The read-back of release 3.1's base models in run
-release-9 gave the figures below, at a transition of 0.1 ns on the inputs
-and 10 fF on the output. The negative setup times mean that data may arrive
-after the clock edge at the pin, because the block's own clock tree delays
-the capture.
+out of every arc. The read-back of the base models in run release-11 gave
+the figures below, at a transition of 0.1 ns on the inputs and 10 fF on the
+output. The negative setup times mean that data may arrive after the clock
+edge at the pin, because the block's own clock tree delays the capture.
 
 =========  ==============================  =======================
 Corner     ``clk_px`` to ``res_data[0]``   ``roi_data[0]`` setup
 =========  ==============================  =======================
-slow       2.159 ns                        -0.644 ns
-typical    1.350 ns                        -0.405 ns
-fast       0.893 ns                        -0.285 ns
+slow       2.213 ns                        -0.669 ns
+typical    1.371 ns                        -0.412 ns
+fast       0.890 ns                        -0.272 ns
 =========  ==============================  =======================
 
-Revision B's models give the same figures within 1 ps (run release-9).
+Revision B's models give the same figures within 2 ps (run release-11).
 
 The platform has one set of extraction rules, which are nominal. The
-sign-off command scales their capacitance by 1.12 for the slow corner and
-by 0.88 for the fast corner, and takes the technology LEF's via resistance.
-The views do the same since release 2.0: the slow and fast SPEF files are
+sign-off command scales their capacitance by 1.12 for the slow corner and by
+0.88 for the fast corner, and takes the technology LEF's via resistance. The
+views do the same since release 2.0: the slow and fast SPEF files are
 extracted with copies of the rules scaled so (``flow/scale_rules.py``), the
 typical one with the rules as they are. In the timing reports of the views
-of run release-9, the worst setup slack at the slow corner is 1.280 ns in
-the base (sign-off 1.299 ns) and 0.181 ns in revision B (sign-off
-0.135 ns). Before release 2.0, with the nominal rules at every corner,
-revision B's views read 0.667 ns there, 0.5 ns above sign-off, on the
-guard's long nets. The worst hold slack of the views at the fast corner is
-0.069 ns in the base and 0.072 ns in revision B, into the node banks' data
-inputs. The sign-off command's 0.041 ns on both revisions is a path into
-the pass-through's output stage that the views' functional report does not
-list.
+of run release-11, the worst setup slack at the slow corner is 1.343 ns in
+the base (sign-off 1.356 ns) and 0.094 ns in revision B (sign-off 0.028 ns).
+Before release 2.0, with the nominal rules at every corner, revision B's
+views read 0.667 ns there, 0.5 ns above sign-off, on the guard's long nets.
+The worst hold slack of the views at the fast corner is 0.075 ns in both
+revisions, into the sort memory's data inputs. The sign-off command reads
+0.082 ns on both revisions, from ``u_ctrl.load_start`` into the scan input
+of a resolve register, so the views are the tighter of the two on the sort
+memory's inputs.
 
 The written SDC files refer the port budgets to one register clock pin of
 each clock (``-reference_pin``), chosen at the slow corner, and can be read
@@ -365,32 +378,33 @@ The 125 MHz grade (sign-off level ``mru125``, top cell ``mru``) is a new
 layout of revision B's function that runs ``clk_px`` at 8.0 ns. It has the
 die, the SRAM macros' places, the pins, the pin order and the supply pins of
 the 100 MHz block, so it takes the same place on the chip and section 2 holds
-for it. The routed grade contains the ten SRAM macros and 37,686 placed
-standard cells by the sign-off command's count, 724 of them spare cells
-(run grade-3). REVISION at offset 0x20 reads 0x02, so software can tell the
-grade from revision B (MRU Interface Specification, section 4.2). The
+for it. The routed grade contains the ten SRAM macros and 37,766 placed
+standard cells by the sign-off command's count, 1,008 of them spare cells
+(run release-11). REVISION at offset 0x20 reads 0x02, so software can tell
+the grade from revision B (MRU Interface Specification, section 4.2). The
 register map, protocols, resets and test ports are those of revision B.
 
 8.1  Drop-in
 ------------
 
 Two checks hold the grade to the 100 MHz block. The sign-off command's
-frozen check compares the grade's ports, pins, pin order and outline with the
-routed DEF of the 100 MHz base of the same build, and all four passed with no
-change (sign-off report, run grade-3). ``make grade-drop-in`` holds the
-grade's routed DEF to release 2.0's outline and pins, which
+frozen check compares the grade's ports, pins, pin order and outline with
+the routed DEF of the 100 MHz base of the same build, and all four passed
+with no change (sign-off report, run release-11). ``make grade-drop-in``
+holds the grade's routed DEF to release 2.0's outline and pins, which
 ``tests/drop_in/release2_pins.def`` keeps from the routed base of run
 release-7, with internal net names left out. It compares pin names,
 directions, layers, shapes and places, the supply pins and the die area. It
-passed in run grade-3 and failed, as it must, on a copy of the reference with
-the first ``VDD`` pin moved by 2.52 um.
+passed on the routed DEF of run release-11. In run grade-3 it failed, as
+it must, on a copy of the reference with the first ``VDD`` pin moved by
+2.52 um.
 
 Neither check covers the macros, the abstract's obstructions or the timing
-views. In the routed DEF of run grade-3 the ten macros have the places and
-orientations of the 100 MHz base's routed DEF of the same build, by a
-comparison of the two files. The grade's abstract obstructs the whole outline
-on Metal1 to TopMetal2 as in section 7.2, but it is a file of its own and
-the timing views differ from those of either revision. The chip must
+views. In the routed DEF of run release-11 the ten macros have the places
+and orientations of the 100 MHz base's routed DEF of the same build, by a
+comparison of the two files. The grade's abstract obstructs the whole
+outline on Metal1 to TopMetal2 as in section 7.2, but it is a file of its
+own and the timing views differ from those of either revision. The chip must
 therefore take the grade's LEF, models, parasitics and constraints together
 with its GDS, and not mix them with the 100 MHz views.
 
@@ -410,27 +424,35 @@ clk_cfg     40 MHz          50 ns
 ==========  ==============  ============
 
 The mean clock arrival at the registers is given below for each corner, as
-the sign-off command reports it on the routed database of run grade-3. The
-port budgets are timed against it, and the timing views carry the same tree
-as clock tree paths.
+the sign-off command reports it on the routed database of run release-11.
+The port budgets are timed against it, and the timing views carry the same
+tree as clock tree paths.
 
 ===================  ==========  ==========
 Corner               clk_px      clk_cfg
 ===================  ==========  ==========
-slow, 1.08 V, 125 C  1.463 ns    0.384 ns
-typ, 1.20 V, 25 C    0.968 ns    0.247 ns
-fast, 1.32 V, -40 C  0.684 ns    0.168 ns
+slow, 1.08 V, 125 C  1.578 ns    0.354 ns
+typ, 1.20 V, 25 C    1.037 ns    0.229 ns
+fast, 1.32 V, -40 C  0.728 ns    0.159 ns
 ===================  ==========  ==========
 
 The sign-off command takes the slow corner's ``clk_px`` mean as the block's
-insertion delay and reads 122 ps of register skew (sign-off report, run
-grade-3). At the slow corner every ``clk_px`` port register lies within 56 ps
-of the mean and every ``clk_cfg`` port register within 6 ps, by its port
-skew.
+insertion delay and reads 123 ps of register skew (sign-off report, run
+release-11). At the slow corner every ``clk_px`` port register lies within
+70 ps of the mean and every ``clk_cfg`` port register within 5 ps, by its
+port skew.
+
+The grade copies clock gates as the base does (section 3). Its layout log
+of run release-11 lists eight copies: two of the engine's gate, one each of
+the loader's and the output unit's gates, and one of each thread's gate.
+The clock gate of the east pass-through stage is held with the stage's
+registers at the east edge, as in the compact derivative. The routed DEF of
+the same run places it at x = 2,080.32 um, where the base places its gate
+at x = 117.12 um beside the clock pin.
 
 The clock pin of the sort memory leaves the tree ahead of its 96 capture
-registers and arrives about 0.75 ns (748 ps) before their mean arrival at the
-slow corner, by the own clock check of run grade-3. The lead lets the
+registers and arrives about 0.67 ns (667 ps) before their mean arrival at the
+slow corner, by the own clock check of run release-11. The lead lets the
 memory's read fit the period (MRU Specification, section 12.3). It lies
 inside the block and does not show at the pins, but the netlist and
 parasitics of the views carry it, and the worst setup path in the views'
@@ -444,72 +466,74 @@ nanoseconds, because the neighbours' delays and wires do not get faster at
 125 MHz. Only the maximum delay of the reset inputs is reduced, to 8 ns. The
 time that the budgets leave inside the block at 8 ns is derived in the MRU
 Specification, section 12.5. It is compared below with the worst slack of
-each interface in the timing reports of the grade's views (run grade-3), with
-setup at the slow corner and hold at the fast corner in functional mode.
+each interface in the timing reports of the grade's views (run release-11),
+with setup at the slow corner and hold at the fast corner in functional
+mode.
 
 ==============================  =======  ===========  ==============  ==============
 Interface                       Budget   Left inside  Setup, slow     Hold, fast
 ==============================  =======  ===========  ==============  ==============
-ROI stream in                   4.5 ns   3.2 ns       0.874 ns        0.143 ns
-``roi_ready`` out               4.5 ns   3.2 ns       1.843 ns        0.320 ns
-``res_ready`` in                4.0 ns   3.7 ns       1.280 ns        0.161 ns
-Result stream out               4.0 ns   3.7 ns       2.743 ns        0.158 ns
-Pass-through in                 5.5 ns   2.2 ns       1.205 ns        0.114 ns
-Pass-through out                5.0 ns   2.7 ns       1.735 ns        0.136 ns
-Register port in                12 ns    12.7 ns      9.856 ns        0.129 ns
-Register port and irq out       12 ns    12.7 ns      11.354 ns       0.131 ns
-Reset inputs (max delay)        8 ns     8 ns         7.113 ns        none
+ROI stream in                   4.5 ns   3.2 ns       0.701 ns        0.097 ns
+``roi_ready`` out               4.5 ns   3.2 ns       2.061 ns        0.246 ns
+``res_ready`` in                4.0 ns   3.7 ns       1.030 ns        0.116 ns
+Result stream out               4.0 ns   3.7 ns       2.744 ns        0.130 ns
+Pass-through in                 5.5 ns   2.2 ns       1.237 ns        0.104 ns
+Pass-through out                5.0 ns   2.7 ns       1.786 ns        0.091 ns
+Register port in                12 ns    12.7 ns      10.641 ns       0.134 ns
+Register port and irq out       12 ns    12.7 ns      11.637 ns       0.129 ns
+Reset inputs (max delay)        8 ns     8 ns         7.352 ns        none
 ==============================  =======  ===========  ==============  ==============
 
 In shift mode the worst port setup slack, the reset inputs aside, is
-26.856 ns at the slow corner and the worst port hold slack 0.114 ns at the
-fast corner (timing reports of the views, run grade-3).
+27.030 ns at the slow corner and the worst port hold slack 0.091 ns at the
+fast corner (timing reports of the views, run release-11).
 
 The sign-off command's timing, which covers both modes, passed with a worst
-slack of 0.161 ns in setup and 0.058 ns in hold (sign-off report, run
-grade-3). That hold path runs at the fast corner from ``scan_in[6]`` into the
-scan input of a node-bank register, where the views' reports give 0.218 ns
-for the scan inputs. The two timings refer the ``clk_px`` budgets to
-different register clock pins, and the difference was not traced further.
+slack of 0.085 ns in setup and 0.056 ns in hold (sign-off report, run
+release-11). That hold path runs at the fast corner from ``roi_data[12]``
+into the loader's ``pixel_mask[4]`` register, where the views' reports give
+0.097 ns for the ROI stream inputs. The two timings refer the ``clk_px``
+budgets to different register clock pins, and the difference was not traced
+further.
 
 8.4  Power and IR drop
 ----------------------
 
 The power of the reference workload at 8 ns is given below. The sign-off
-command computed it in run grade-3 at the typical corner in functional mode,
-from the activity of the grade's testbench run. That run has no cell delays,
-so glitch power is left out. The total is within the grade's limit of
-32.5 mW.
+command computed it in run release-11 at the typical corner in functional
+mode, from the activity of the grade's testbench run. That run has no cell
+delays, so glitch power is left out. The total is within the grade's limit
+of 32.5 mW.
 
 =====================  ==========
 Group                  Power
 =====================  ==========
-Clock tree             3.91 mW
+Clock tree             4.44 mW
 Registers              8.80 mW
-Combinational logic    3.18 mW
+Combinational logic    3.16 mW
 SRAM macros            9.63 mW
-Total                  25.52 mW
+Total                  26.03 mW
 =====================  ==========
 
-Of the total, 19.66 mW is internal power, 5.85 mW switching power and
-0.01 mW leakage. The run takes 265.9 us and 6.78 uJ (sign-off report, run
-grade-3).
+Of the total, 20.10 mW is internal power, 5.92 mW switching power and
+0.01 mW leakage. The run takes 265.9 us and 6.92 uJ (sign-off report, run
+release-11).
 
 The static IR drop is given below against the limit of 3% per rail and the
-block's share of section 6.1. The sign-off command measured it in run grade-3
-with the workload's activity and each TopMetal2 strap fed at both ends
-(56 points on ``VDD``, 58 on ``VSS``).
+block's share of section 6.1. The sign-off command measured it in run
+release-11 with the workload's activity and each TopMetal2 strap fed at both
+ends (56 points on ``VDD``, 58 on ``VSS``).
 
 =====  ========  ============  ===============
 Rail   Drop      Of 1.2 V      Of block share
 =====  ========  ============  ===============
-VDD    1.18 mV   0.098%        5%
-VSS    1.19 mV   0.099%        6%
+VDD    1.06 mV   0.089%        5%
+VSS    1.07 mV   0.089%        5%
 =====  ========  ============  ===============
 
 The IR-drop report of the views, with the default activity of section 6.1,
-gives 68.0 mW and a worst drop of 6.04 mV on ``VDD`` and 5.98 mV on
-``VSS``, 28% of the block share (run grade-3).
+gives 73.7 mW and a worst drop of 6.06 mV on ``VDD`` and 6.18 mV on
+``VSS``, 29% of the block share (run release-11).
 
 8.5  Hand-off views
 -------------------
@@ -528,23 +552,23 @@ Read-back   ``make grade-views-check``
 Folder      ``build/views/grade125``
 ==========  ===============================================================
 
-The views were built from the routed database of run grade-3 and read back.
-The read-back logs of the grade's models give the figures below, taken as in
-section 7.3. They differ from those of the 100 MHz block, so the chip must
-time the grade with its own models.
+The views were built from the routed database of run release-11 and read
+back. The read-back logs of the grade's models give the figures below, taken
+as in section 7.3. They differ from those of the 100 MHz block, so the chip
+must time the grade with its own models.
 
 =========  ==============================  =======================
 Corner     ``clk_px`` to ``res_data[0]``   ``roi_data[0]`` setup
 =========  ==============================  =======================
-slow       2.069 ns                        -0.032 ns
-typical    1.303 ns                        -0.093 ns
-fast       0.867 ns                        -0.113 ns
+slow       2.113 ns                        -0.567 ns
+typical    1.329 ns                        -0.393 ns
+fast       0.878 ns                        -0.284 ns
 =========  ==============================  =======================
 
 In the timing reports of the views, the worst setup slack at the slow corner
-is 0.133 ns on the sort memory's read (sign-off 0.161 ns), and the worst hold
-slack at the fast corner is 0.088 ns into a mask input of a node bank's
-macro (run grade-3).
+is 0.054 ns on the sort memory's read (sign-off 0.085 ns), and the worst hold
+slack at the fast corner is 0.078 ns into a data input of the sort memory
+(run release-11).
 
 9  Compact Derivative
 =====================
@@ -555,10 +579,11 @@ is a new layout of the 125 MHz grade's function at 100 MHz in a die of
 block's, for a smaller slot. Its ports, register map, protocols, resets,
 test ports and port budgets are those of revision B, and REVISION at offset
 0x20 reads 0x03 (MRU Interface Specification, section 4.2). The routed
-derivative contains the ten SRAM macros and 36,402 placed standard cells by
-the sign-off command's count, 676 of them spare cells (run compact-4). It
-does not take the 100 MHz block's place on the chip: its outline, pins and
-views are its own.
+derivative contains the ten SRAM macros and 37,300 placed standard cells by
+the sign-off command's count, 936 of them spare cells (run release-11). Its
+layout settings are those of release 4.0, and it was placed and routed
+again for release 4.1. It does not take the 100 MHz block's
+place on the chip: its outline, pins and views are its own.
 
 9.1  Outline and pins
 ---------------------
@@ -587,20 +612,21 @@ pitch of 50.4 um, and the chip grid must join every strap at both ends.
 
 The clocks, periods and reset lengths are those of section 3. The mean clock
 arrival at the registers is given below for each corner, as the sign-off
-command reports it on the routed database of run compact-4.
+command reports it on the routed database of run release-11.
 
 ===================  ==========  ==========
 Corner               clk_px      clk_cfg
 ===================  ==========  ==========
-slow, 1.08 V, 125 C  1.511 ns    0.374 ns
-typ, 1.20 V, 25 C    0.983 ns    0.243 ns
-fast, 1.32 V, -40 C  0.680 ns    0.165 ns
+slow, 1.08 V, 125 C  1.597 ns    0.339 ns
+typ, 1.20 V, 25 C    1.045 ns    0.215 ns
+fast, 1.32 V, -40 C  0.726 ns    0.147 ns
 ===================  ==========  ==========
 
-The sign-off command reads 132 ps of register skew, its largest spread over
-the three corners, and every ``clk_px`` port register lies within 58 ps of
+The sign-off command reads 131 ps of register skew, its largest spread over
+the three corners, and every ``clk_px`` port register lies within 65 ps of
 the mean at the slow corner by its port skew. The SRAM clock pins lie within
-35 ps of their capture registers at every corner (own clock check).
+49 ps of their capture registers at every corner (own clock check). The
+derivative has no clock gate copies (section 3).
 
 9.3  Port timing
 ----------------
@@ -608,32 +634,32 @@ the mean at the slow corner by its port skew. The SRAM clock pins lie within
 The derivative keeps the external delays, drivers and loads of section 5.
 The worst slack of each interface in the timing reports of its views is
 given below, with setup at the slow corner and hold at the fast corner in
-functional mode (run compact-4).
+functional mode (run release-11).
 
 ==============================  =======  ==============  ==============
 Interface                       Budget   Setup, slow     Hold, fast
 ==============================  =======  ==============  ==============
-ROI stream in                   4.5 ns   2.529 ns        0.114 ns
-``roi_ready`` out               4.5 ns   3.692 ns        0.341 ns
-``res_ready`` in                4.0 ns   3.452 ns        0.129 ns
-Result stream out               4.0 ns   4.951 ns        0.117 ns
-Pass-through in                 5.5 ns   2.957 ns        0.142 ns
-Pass-through out                5.0 ns   3.780 ns        0.098 ns
-Register port in                12 ns    9.741 ns        0.124 ns
-Register port and irq out       12 ns    11.506 ns       0.118 ns
-Reset inputs (max delay)        10 ns    9.442 ns        none
+ROI stream in                   4.5 ns   2.425 ns        0.130 ns
+``roi_ready`` out               4.5 ns   3.286 ns        0.434 ns
+``res_ready`` in                4.0 ns   3.298 ns        0.113 ns
+Result stream out               4.0 ns   4.919 ns        0.123 ns
+Pass-through in                 5.5 ns   3.185 ns        0.095 ns
+Pass-through out                5.0 ns   3.740 ns        0.107 ns
+Register port in                12 ns    10.489 ns       0.138 ns
+Register port and irq out       12 ns    11.544 ns       0.127 ns
+Reset inputs (max delay)        10 ns    9.083 ns        none
 ==============================  =======  ==============  ==============
 
 In shift mode the worst port setup slack, the reset inputs aside, is
-26.741 ns at the slow corner and the worst port hold slack 0.098 ns at the
+26.925 ns at the slow corner and the worst port hold slack 0.095 ns at the
 fast corner. The sign-off command's timing, which covers both modes,
-passed with a worst slack of 1.278 ns in setup and 0.072 ns in hold.
+passed with a worst slack of 1.311 ns in setup and 0.041 ns in hold.
 
 9.4  Power and IR drop
 ----------------------
 
 The power of the reference workload is given below. The sign-off command
-computed it in run compact-4 at the typical corner in functional mode, from
+computed it in run release-11 at the typical corner in functional mode, from
 the activity of the derivative's testbench run without cell delays, so
 glitch power is left out. The groups are those of
 ``scripts/power_breakdown.py`` on the command's per-instance table. The
@@ -642,20 +668,20 @@ total is within the limit of 26.0 mW.
 =====================  ==========
 Group                  Power
 =====================  ==========
-Clock tree buffers     3.060 mW
-Clock gates            0.049 mW
-Registers              7.102 mW
-Combinational logic    2.484 mW
+Clock tree buffers     2.834 mW
+Clock gates            0.051 mW
+Registers              7.083 mW
+Combinational logic    2.469 mW
 SRAM macros            7.708 mW
-Total                  20.404 mW
+Total                  20.146 mW
 =====================  ==========
 
 The sign-off command measured the static IR drop with the workload's
 activity and each TopMetal2 strap fed at both ends. The worst rail drops
-0.997 mV (0.083%), 5% of the block's share of section 6.1. The IR-drop
+1.22 mV (0.102%), 6% of the block's share of section 6.1. The IR-drop
 report of the views, with the default activity of section 6.1, gives
-39.6 mW and a worst drop of 4.24 mV on ``VDD`` and 3.57 mV on ``VSS``, 20%
-of the block share (run compact-4).
+54.0 mW and a worst drop of 4.17 mV on ``VDD`` and 4.98 mV on ``VSS``, 23%
+of the block share (run release-11).
 
 9.5  Hand-off views
 -------------------
@@ -680,11 +706,11 @@ as in section 7.3.
 =========  ==============================  =======================
 Corner     ``clk_px`` to ``res_data[0]``   ``roi_data[0]`` setup
 =========  ==============================  =======================
-slow       1.931 ns                        -0.496 ns
-typical    1.219 ns                        -0.324 ns
-fast       0.811 ns                        -0.236 ns
+slow       2.009 ns                        -0.174 ns
+typical    1.266 ns                        -0.134 ns
+fast       0.841 ns                        -0.114 ns
 =========  ==============================  =======================
 
 In the timing reports of the views the worst setup slack at the slow corner
-is 1.165 ns, and the worst hold slack at the fast corner 0.073 ns (run
-compact-4).
+is 1.323 ns, and the worst hold slack at the fast corner 0.066 ns (run
+release-11).

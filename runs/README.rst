@@ -100,4 +100,12 @@ release-10      448fbe3  sign-off, B      +0.135    0.00      +0.041  0         
 release-10      448fbe3  sign-off, 125    +0.161    0.00      +0.058  0         0    624,614     ``release-10.rst``
 release-10      448fbe3  sign-off, comp.  +1.278    0.00      +0.072  0         0    614,073     ``release-10.rst``
 params-1        f74598b  RTL bench        --        --        --      --        --   --          ``params-1.rst``
+regfix-1        f74598b  RTL bench        --        --        --      --        --   --          ``regfix-1.rst``
+regfix-2        24e9c0b  clock check      --        --        --      --        --   --          ``regfix-2.rst``
+regfix-3        24e9c0b  sign-off         --        --        --      --        --   --          ``regfix-3.rst``
+regfix-4        c66c31f  rev. B ECO       +0.028    0.00      +0.082  --        --   626,117     ``regfix-4.rst``
+release-11      d530027  sign-off         +1.356    0.00      +0.082  0         0    626,117     ``release-11.rst``
+release-11      d530027  sign-off, B      +0.028    0.00      +0.082  0         0    626,117     ``release-11.rst``
+release-11      d530027  sign-off, 125    +0.085    0.00      +0.056  0         0    627,821     ``release-11.rst``
+release-11      d530027  sign-off, comp.  +1.311    0.00      +0.041  0         0    618,395     ``release-11.rst``
 ==============  =======  ===============  ========  ========  ======  ========  ===  ==========  ======================
